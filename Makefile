@@ -40,8 +40,8 @@ check-floorplan: flow-check
 
 # Every level from a clean checkout to GDS, then the whole sign-off
 signoff: $(FLOW_BUILD)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) -j 8
-	$(MAKE) own-checks
+	status=0; $(SIGNOFF) run $(CONFIG) -D build=$(FLOW_BUILD) -j 8 || status=$$?; \
+	$(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/*

@@ -19,7 +19,11 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb $(FLOW_DIR)/cts.tcl $(GREGALE_
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/route.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	$(call backend_stage,route.tcl,5_route)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)
+# ECO on the routed database: antenna diodes and the router's last markers
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC)
+	$(call backend_stage,eco.tcl,5_eco)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)
 	$(call backend_stage,finish.tcl,6_final)
 
 # The GDS: cells streamed in, then IHP's seal ring around the die, then
@@ -34,9 +38,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/gds.py
 	cd $(FLOW_BUILD) && $(KLAYOUT) -b -r $(FLOW_DIR)/gds.py -rd step=fill -rd def_file=6_final.def \
 	  -rd input_file=6_sealed.gds -rd output=6_final.gds > logs/6_gds_fill.log 2>&1
 
-.PHONY: back-scan back-cts back-route back-final back-gds
+.PHONY: back-scan back-cts back-route back-eco back-final back-gds
 back-scan: $(FLOW_BUILD)/3_scan.odb
 back-cts: $(FLOW_BUILD)/4_cts.odb
 back-route: $(FLOW_BUILD)/5_route.odb
+back-eco: $(FLOW_BUILD)/5_eco.odb
 back-final: $(FLOW_BUILD)/6_final.gds
 back-gds: $(FLOW_BUILD)/6_final.gds

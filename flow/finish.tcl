@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 5_route
+read_stage 5_eco
 check_placement
 
 write_stage 6_final
@@ -22,8 +22,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { [string match sg13g2_decap_* [$master getName]] } {
     set kind DECAP
   }
+  if { ![dict exists $count $kind] } {
+    dict set count $kind 0
+    dict set area $kind 0.0
+  }
   dict incr count $kind
-  dict set area $kind [expr { [dict getdef $area $kind 0.0] + [$master getWidth] * [$master getHeight] / 1e6 }]
+  dict set area $kind [expr { [dict get $area $kind] + [$master getWidth] * [$master getHeight] / 1e6 }]
 }
 foreach kind [lsort [dict keys $count]] {
   puts [format "%-18s %7d cells %12.0f um2" $kind [dict get $count $kind] [dict get $area $kind]]

@@ -43,24 +43,25 @@ proc slack_summary { title } {
 # Global routing
 # Capacity left free on each layer, as it served at this size: Metal2 kept
 # clear for pin access, since crowding it slows detailed routing most.
-# Metal5 is the only signal layer over the macros, so it keeps its full
-# capacity there.
-#
-# About 500 overflows stay on Metal5 over the macros whatever the
-# iterations (50 took 23 minutes and left 456). The macro grids' via stacks
-# stand in columns every 55 um, 4.4 um tall every 17 um, and each gcell
-# that holds one reads as having no capacity, although the tracks between
-# the stacks are free. Global routing is therefore left with that
-# overflow after a few iterations, and detailed routing, which sees the
-# tracks, resolves it.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
+# Metal5 over the macros
+# The macro grids' via stacks stand on Metal5 over each macro in columns
+# every 55 um, 4.4 um tall every 17 um. Global routing reads each gcell
+# that holds one as full, although the tracks between the stacks are
+# free, and nets from the macro channels have to cross there. About 1,200
+# such overflows stay whatever the iterations (50 took 23 minutes and an
+# incremental reroute over half an hour), and closing Metal5 over the
+# macros only raised them. Global routing is therefore left with them
+# after a few iterations, the design is routed again in full after each
+# change rather than incrementally, and detailed routing, which sees the
+# tracks, resolves them.
+
 set start [clock seconds]
-global_route -congestion_iterations 5 -congestion_report_file $report_dir/5_route_congestion.rpt \
-  -allow_congestion -verbose
+global_route -congestion_iterations 5 -allow_congestion -verbose
 puts "global route [expr { [clock seconds] - $start }] s"
 
 estimate_parasitics -global_routing
@@ -69,9 +70,8 @@ puts [slack_summary "after global routing"]
 # Repair on global-route parasitics
 set start [clock seconds]
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
@@ -89,18 +89,19 @@ read_sdc $project_root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -congestion_iterations 5 -allow_congestion
+
+# A second round, since rerouting in full moves some nets again
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.03 -max_utilization 70
+detailed_placement
+global_route -congestion_iterations 5 -congestion_report_file $report_dir/5_route_congestion.rpt \
+  -allow_congestion -verbose
 puts "repair [expr { [clock seconds] - $start }] s"
 estimate_parasitics -global_routing
 puts [slack_summary "after repair at global routing"]
-
-# Antennas
-set start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement
-puts "antenna repair [expr { [clock seconds] - $start }] s"
 
 # Decap
 # Decap goes in before detailed routing, where the router sees it and
@@ -111,7 +112,16 @@ puts "antenna repair [expr { [clock seconds] - $start }] s"
 # plain fill cells do not.
 set_pdnsim_net_voltage -net VDD -voltage 1.08
 analyze_power_grid -net VDD -corner slow
-insert_decap -target_cap 1e-6 -cells {sg13g2_decap_8 3.0e-14 sg13g2_decap_4 1.5e-14}
+insert_decap -target_cap 1e-6 -cells {sg13g2_decap_8 3.0e-14 sg13g2_decap_4 1.5e-14} -net VDD
+
+# Every tenth decap cell comes out again. Filled to the last gap, the rows
+# had no room for five of the 650 antenna diodes after detailed routing.
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match sg13g2_decap_* [[$inst getMaster] getName]] && [incr count] % 10 == 0 } {
+    odb::dbInst_destroy $inst
+  }
+}
 global_connect
 
 set decap_area 0.0
@@ -133,8 +143,22 @@ write_db $build_dir/5_1_global_route.odb
 set start [clock seconds]
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 puts "detailed route [expr { [clock seconds] - $start }] s"
+write_db $build_dir/5_2_detailed_route.odb
 
+# Antennas
+# Repair at global routing reroutes its nets incrementally, which the
+# overflow over the macros made take over half an hour, so antennas are
+# repaired on the routed design, with the diodes in the room left beside
+# the decap.
+set start [clock seconds]
+if { [check_antennas] } {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  global_connect
+  detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+  check_antennas
+}
 check_antennas -report_file $report_dir/5_route_antennas.rpt
+puts "antenna repair [expr { [clock seconds] - $start }] s"
 
 # Fill
 filler_placement -prefix FILL_ {sg13g2_fill_2 sg13g2_fill_1}

@@ -8,8 +8,11 @@ OWN_PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
-OWN_FINAL_NETLIST := $(OWN_ROOT)/build/back/6_final.v
-OWN_NETLIST ?= $(if $(wildcard $(OWN_FINAL_NETLIST)),$(OWN_FINAL_NETLIST),$(OWN_ROOT)/build/flow/1_synth.v)
+# The build folder of the flow, as in flow/flow.mk
+FLOW_BUILD ?= $(OWN_ROOT)/build/flow
+export FLOW_BUILD
+OWN_FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
+OWN_NETLIST ?= $(if $(wildcard $(OWN_FINAL_NETLIST)),$(OWN_FINAL_NETLIST),$(FLOW_BUILD)/1_synth.v)
 
 OWN_CHECKS = own-four-state own-netlist-sim own-latency own-layout own-gds own-ir own-scan
 

@@ -86,7 +86,8 @@ def main():
     except ImportError:
         fail("the klayout module is missing; run with $PYTHON_EXE")
 
-    gds = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build/back/6_final.gds"
+    flow_build = Path(os.environ.get("FLOW_BUILD", ROOT / "build/flow"))
+    gds = Path(sys.argv[1]) if len(sys.argv) > 1 else flow_build / "6_final.gds"
     if not gds.is_file():
         fail(f"{gds} does not exist")
     kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"

@@ -1,14 +1,22 @@
 # Decap share, spare-cell reach, keep-out, signal layers and macro supply vias
 #   LAYOUT_DB=FILE openroad -no_init -threads 2 -exit scripts/layout_checks.tcl
-# The default database is build/back/6_final.odb, else build/flow/3_place.odb.
+# The default database is 6_final.odb, else 3_place.odb, in $FLOW_BUILD
+# (default build/flow).
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 if { [info exists ::env(LAYOUT_DB)] } {
   set database $::env(LAYOUT_DB)
-} elseif { [file exists $project_root/build/back/6_final.odb] } {
-  set database $project_root/build/back/6_final.odb
 } else {
-  set database $project_root/build/flow/3_place.odb
+  if { [info exists ::env(FLOW_BUILD)] } {
+    set flow_build $::env(FLOW_BUILD)
+  } else {
+    set flow_build $project_root/build/flow
+  }
+  if { [file exists $flow_build/6_final.odb] } {
+    set database $flow_build/6_final.odb
+  } else {
+    set database $flow_build/3_place.odb
+  }
 }
 
 set decap_share_min 5.0

@@ -18,8 +18,9 @@ fault_bit=17
 
 netlist=${1:-}
 if [ -z "$netlist" ]; then
-  netlist=$root/build/back/6_final.v
-  [ -f "$netlist" ] || netlist=$root/build/flow/1_synth.v
+  flow_build=${FLOW_BUILD:-$root/build/flow}
+  netlist=$flow_build/6_final.v
+  [ -f "$netlist" ] || netlist=$flow_build/1_synth.v
 fi
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"

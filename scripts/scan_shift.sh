@@ -12,8 +12,9 @@ fail() {
   exit 1
 }
 
-netlist=${1:-$root/build/back/6_final.v}
-chain_list=${2:-$root/build/back/scan_chains.txt}
+flow_build=${FLOW_BUILD:-$root/build/flow}
+netlist=${1:-$flow_build/6_final.v}
+chain_list=${2:-$flow_build/scan_chains.txt}
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"
 [ -f "$netlist" ] || fail "netlist $netlist does not exist"

@@ -33,6 +33,16 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# Scan
+# Chains are swapped in and stitched by location after placement (flow/scan.tcl);
+# ev_data[7:0] carry the scan inputs and out_data[7:0] the outputs only with
+# test_mode high, through the test-mode multiplexers that the RTL already has.
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and their chains are added after placement; with test_mode and scan_en low every port has its functional meaning"
+
 [power]
 workload = "test=workload"
 
