@@ -67,3 +67,17 @@ set_false_path -hold -from [get_clocks ev_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ev_clk]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks jtag_tck]
+
+# BIST enable of the memories
+# The macro's Liberty has no timing check on A_BIST_EN and B_BIST_EN, so no
+# clock check times a change of the enable (design review S3). The enable
+# switches the macro's address, data and control inputs between the
+# functional and the BIST sources, whose setup is at most 0.86 ns at the
+# slow corner, and it changes only with no access in the cycle before, the
+# cycle of the change and the cycle after it (the assertions in
+# gregale_map_bank). The bound holds the enable's path from its register
+# to every macro within 5.0 ns, which leaves 3.7 ns of the 8.70 ns period
+# for that setup, the clock tree's spread and the uncertainty, so the new
+# enable has settled at each macro before the first access after it.
+set_max_delay 5.0 -ignore_clock_latency -from [get_cells {u_core.u_mbist.bist_en*}] \
+  -to [get_pins {u_core.g_bank*.u_bank.u_sram/A_BIST_EN u_core.g_bank*.u_bank.u_sram/B_BIST_EN}]
