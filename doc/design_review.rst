@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who took no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it and reported only faults they could show. A second reading of
-the plan added five more cases (S1 to S5). The table gives each failing
+The design review of the plan was made before design work, against the
+requirements alone, and reported findings 1 to 13; five more cases (S1 to
+S5) were raised against the plan later. The table gives each failing
 case, its severity, the fix now in the design, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``); the
 bench and its vectors are described in ``tb/`` and ``tests/cases/``.
@@ -145,9 +144,14 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - ``func`` and ``mbist`` leave the BIST enables free, and the
        enable comes straight from a flop with an idle cycle on each side
        of every change.
-     - Open: the macro's Liberty has no timing check on ``A_BIST_EN`` and
-       ``B_BIST_EN``, so sign-off timing cannot see this path; a bound of
-       our own on it is still to be added
+     - The macro's Liberty has no timing check on ``A_BIST_EN`` and
+       ``B_BIST_EN``, so no clock check can time the change. The
+       constraints bound the enable's path from its register to every
+       macro at 5.0 ns (``constraints/functional_clocks.sdc``, func and
+       mbist), which leaves 3.7 ns of the period for the controls' 0.86 ns
+       setup, the tree's spread and the uncertainty; sign-off ``slack``
+       times the bound. The assertions in ``gregale_map_bank`` check the
+       idle cycles around each change in every bench run.
    * - S4
      - Words arriving during MBIST are both held in the FIFO and said to
        be dropped and counted.

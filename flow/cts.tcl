@@ -95,6 +95,46 @@ $clock_mux_input connect $split_net
 puts "clock mux input on [$split_net getName]"
 $clock_mux setLocation {*}$event_root
 
+# Clock buffers over the macros
+# The tree builder sets its branch buffers where the tree's geometry puts
+# them, and some fall between the two macros of a facing pair, whose 20 um
+# gap is all halo, up to 240 um from the nearest row: the detailed placer
+# searches no further and stops (DPL-0036). A new buffer that lies on a
+# macro, its 10 um halo or the keep-out, where no row is, moves to the
+# nearest point on a row first.
+set dbu [$block getDbUnitsPerMicron]
+set halo_dbu [expr { round(10.0 * $dbu) }]
+set rowless {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    set box [$inst getBBox]
+    lappend rowless [list [expr { [$box xMin] - $halo_dbu }] [expr { [$box yMin] - $halo_dbu }] \
+      [expr { [$box xMax] + $halo_dbu }] [expr { [$box yMax] + $halo_dbu }]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    lappend rowless [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match clk* [$inst getName]] || [[$inst getMaster] getType] != "CORE" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $rowless {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+      $inst setLocation {*}[nearest_row_point $x $y]
+      incr moved
+      break
+    }
+  }
+}
+puts "clock buffers moved off the macros and the keep-out: $moved"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -101,23 +101,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nearest point on a row, so that a grid point that falls on a macro, its
-# halo or the keep-out moves to the edge of the open area beside it.
-proc nearest_row_point { x y } {
-  set best {}
-  set best_distance 0
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    set row_x [expr { min(max($x, [$box xMin]), [$box xMax] - 20000) }]
-    set row_y [$box yMin]
-    set distance [expr { hypot($x - $row_x, $y - $row_y) }]
-    if { $best == {} || $distance < $best_distance } {
-      set best [list $row_x $row_y]
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 
 set spare_points {}
 

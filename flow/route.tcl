@@ -60,6 +60,34 @@ set_global_routing_layer_adjustment Metal5 0.0
 # change rather than incrementally, and detailed routing, which sees the
 # tracks, resolves them.
 
+# Diodes at the output pads
+# The output pad's LEF gives its core-side input (c2p) no gate area, so
+# check_antennas cannot judge the nets into the 35 output pads, which run
+# from the core's edge across the pad ring's supply band. Each such net
+# gets an antenna diode on the row nearest the pad's pin.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set pad_diodes 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_IOPadOut* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [$inst findITerm c2p]
+  set net [$pin getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  set diode [odb::dbInst_create $block $diode_master "pad_diode_[$inst getName]"]
+  $diode setLocation {*}[nearest_row_point $x $y]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr pad_diodes
+}
+global_connect
+detailed_placement
+puts "antenna diodes at output pads: $pad_diodes"
+
 set start [clock seconds]
 global_route -congestion_iterations 5 -allow_congestion -verbose
 puts "global route [expr { [clock seconds] - $start }] s"

@@ -66,3 +66,22 @@ proc read_constraints { } {
 proc set_signal_layers { } {
   set_routing_layers -signal [flow_setting MIN_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER]
 }
+
+# Nearest point on a row (database units), so that a point that falls on a
+# macro, its halo or the keep-out moves to the edge of the open area beside
+# it. A row's last 20 um are left for the cell's width.
+proc nearest_row_point { x y } {
+  set best {}
+  set best_distance 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr { min(max($x, [$box xMin]), [$box xMax] - 20000) }]
+    set row_y [$box yMin]
+    set distance [expr { hypot($x - $row_x, $y - $row_y) }]
+    if { $best == {} || $distance < $best_distance } {
+      set best [list $row_x $row_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
