@@ -83,6 +83,36 @@ foreach flop $capture_flops {
   $flop setPlacementStatus PLACED
 }
 
+# Tie cells at their pins
+# Each constant input has a tie cell of its own (repair_tie_fanout in the
+# floorplan), but global placement spreads them with the logic: a macro's
+# tied mask and BIST inputs were served from up to 470 um away, across the
+# macros, and those nets made 40% of the global-route overflow over the
+# macros in the rebuilt run. Each tie cell goes to the row point nearest
+# its first load, and legalisation puts it beside the pin.
+set ties_moved 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load getInst] != $inst } {
+        lassign [$load getAvgXY] found x y
+        if { $found } {
+          $inst setLocation {*}[nearest_row_point $x $y]
+          incr ties_moved
+        }
+        break
+      }
+    }
+  }
+}
+puts "tie cells moved to their loads: $ties_moved"
+
 # Spare cells
 # Groups are added once the logic has its place, at fixed points, and then
 # legalised with everything else, so they take free sites next to their
