@@ -20,7 +20,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/route.tcl $(BACKE
 	$(call backend_stage,route.tcl,5_route)
 
 # ECO on the routed database: antenna diodes and the router's last markers
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC)
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	$(call backend_stage,eco.tcl,5_eco)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)

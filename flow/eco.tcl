@@ -1,9 +1,17 @@
-# ECO on the routed gregale: the last antenna and router violations
+# ECO on the routed gregale: timing on extracted parasitics, then the last
+# antenna and router violations
 #
-# Reads 5_route and writes 5_eco, which the final stage reads. Each round
-# takes the fill out, puts diodes on the nets that still break the antenna
-# rule, and lets the detailed router repair its own markers and the nets
-# that the diodes touched. Rounds stop when both are clean, or after three.
+# Reads 5_route and writes 5_eco, which the final stage reads.
+#
+# Timing: the routed design is extracted with the kit's rules, as sign-off
+# extracts it, and setup and hold are repaired on those parasitics. The
+# cells that repair adds, resizes or moves lose their nets' wires, and
+# global and detailed routing route those nets again incrementally.
+#
+# Antennas: each round puts diodes on the nets that still break the
+# antenna rule and lets the detailed router repair its own markers and the
+# nets that the diodes touched. Rounds stop when both are clean, or after
+# three.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -11,6 +19,17 @@ read_stage 5_route
 read_constraints
 set_propagated_clock [all_clocks]
 set_signal_layers
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# As at routing, the output bus stays out of repair: two corners in one
+# session mix out_clk's latency, and sign-off times the bus a corner at a
+# time. Scan enable is left free, so shift paths keep their hold repair.
+set_false_path -to [get_ports {out_valid out_data[*]}]
 unset_case_analysis [get_ports scan_en]
 
 proc router_markers { report } {
@@ -20,20 +39,114 @@ proc router_markers { report } {
   return $count
 }
 
+# Fill cells out
+# Only the routing stage's fill cells (FILL_*) come out: remove_fillers
+# would take the decap too, whose LEF class is CORE SPACER as well.
 set block [ord::get_db_block]
 set fill_count 0
 foreach inst [$block getInsts] {
   if { [string match FILL_* [$inst getName]] } {
+    odb::dbInst_destroy $inst
     incr fill_count
   }
 }
 puts "fill cells taken out: $fill_count"
-remove_fillers
 
-# The router's markers as routing left them
-set markers [router_markers $report_dir/5_route_drc.rpt]
+# Room for repair
+# Decap fills every gap of the rows at routing, so one decap cell in three
+# comes out here to make room for the buffers and larger cells of the
+# repair; the gaps left over take fill cells at the end.
+set count 0
+set decap_removed 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_decap_* [[$inst getMaster] getName]] && [incr count] % 3 == 0 } {
+    odb::dbInst_destroy $inst
+    incr decap_removed
+  }
+}
+puts "decap cells taken out: $decap_removed of $count"
+
+# Extraction
+# flow/extract.tcl extracts a database in a session of its own, since
+# extraction alters the router's patch wires.
+proc extract_corners { database tag } {
+  set prefix $::build_dir/5_eco_${tag}
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$prefix openroad -no_init -threads [ord::thread_count] \
+    -exit $::flow_dir/extract.tcl >& $::build_dir/logs/5_eco_extract_${tag}.log
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
+}
+
+proc slack_summary { title } {
+  set lines [list $title]
+  foreach corner {slow fast} {
+    lappend lines [format "  %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  return [join $lines \n]
+}
+
+# Extracted parasitics over every net. Repair estimates the nets that it
+# changes from their placement; the global router follows those changes
+# incrementally, from the routing stage's guides.
+set start [clock seconds]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
+global_route -start_incremental
+estimate_parasitics -placement
+extract_corners $build_dir/5_route.odb before
+puts [slack_summary "routed, extracted"]
+puts "extraction [expr { [clock seconds] - $start }] s"
+
+# Timing repair
+# Each instance's master and place before repair, so that what repair
+# adds, resizes or moves, and legalisation then shifts, is known.
+proc instance_states { } {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+set before [instance_states]
+set start [clock seconds]
+repair_design
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+detailed_placement
+set after [instance_states]
+set touched_nets [dict create]
+set changed 0
+dict for {name state} $after {
+  if { [dict exists $before $name] && [dict get $before $name] == $state } {
+    continue
+  }
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched_nets {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "timing repair: $changed instances added, resized or moved, [dict size $touched_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+puts "timing ECO [expr { [clock seconds] - $start }] s"
+global_connect
+
+# The router's markers after the timing ECO
+set markers [router_markers $report_dir/5_eco_drc.rpt]
 set antenna_nets [check_antennas]
-puts "before the ECO: $antenna_nets antenna nets, $markers router markers"
+puts "after the timing ECO: $antenna_nets antenna nets, $markers router markers"
 
 for { set round 1 } { $round <= 3 && ($antenna_nets > 0 || $markers > 0) } { incr round } {
   set start [clock seconds]
@@ -55,4 +168,29 @@ filler_placement -prefix FILL_ {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+set decap_area 0.0
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [$master getWidth] * [$master getHeight] / 1e6 }]
+  if { [string match sg13g2_decap_* [$master getName]] } {
+    set decap_area [expr { $decap_area + $area }]
+  } elseif { [$master getType] == "CORE" } {
+    set logic_area [expr { $logic_area + $area }]
+  }
+}
+puts [format "decap %.0f um2, %.1f%% of %.0f um2 of standard cells" $decap_area \
+  [expr { 100 * $decap_area / $logic_area }] $logic_area]
+
 write_stage 5_eco
+
+# Timing as written, extracted again
+extract_corners $build_dir/5_eco.odb after
+set timing_report [open $report_dir/5_eco_timing.rpt w]
+puts $timing_report [slack_summary "after the ECO, extracted"]
+close $timing_report
+puts [exec cat $report_dir/5_eco_timing.rpt]
+foreach corner {slow fast} delay {max min} {
+  report_checks -path_delay $delay -corner $corner -group_path_count 20 -format end \
+    >> $report_dir/5_eco_timing.rpt
+}

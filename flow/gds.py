@@ -78,6 +78,12 @@ def merge(def_file, output):
     merged.write(output)
 
 
+# Every fill pattern is laid on one grid from the die's origin. Filled
+# polygon by polygon from origins of their own, squares on either side of
+# a narrow blocked sliver came closer than the filler spacing (M2Fil.b).
+ORIGIN = pya.Point(0, 0)
+
+
 def um(value):
     return int(round(value * 1000))
 
@@ -175,21 +181,35 @@ def fill(input_file, def_file, output):
     })
     area = frame - outlines.sized(um(1.5)) - keepout - transistors.sized(um(1.1))
     top.fill_region(area, tile.cell_index(), box(0.4, 0.8, 4.6, 4.2), pya.Vector(um(5.0), 0),
-                    pya.Vector(0, um(5.0)), None)
+                    pya.Vector(0, um(5.0)), ORIGIN)
 
     # Metal1 to Metal5
-    # Squares 0.5 um clear of the layer's shapes (the rule is 0.42). The
-    # macros block Metal1 to Metal4 by their outlines, and Metal5 runs over
-    # them. Nothing goes into the keep-out below TopMetal1.
-    for number, layer, size, pitch in ((1, 8, 2.0, 2.8), (2, 10, 2.4, 3.2), (3, 30, 2.0, 3.2),
-                                       (4, 50, 2.0, 3.2), (5, 67, 2.0, 3.2)):
+    # Squares 0.5 um clear of the layer's shapes (the rule is 0.42), in one
+    # or two passes: large squares first, then small ones (the filler's
+    # minimum width is 1.0 um) in what is left 0.5 um clear of them, which
+    # reaches between the wires of the logic. The sizes hold each layer
+    # between the kit's global density bounds, 35% and 60%: Metal2, whose
+    # routing is sparse, gets the most, and Metal5, whose routing is dense,
+    # the least. The macros block Metal1 to Metal4 by their outlines, and
+    # Metal5 runs over them. Nothing goes into the keep-out below TopMetal1.
+    for number, layer, passes in ((1, 8, ((2.0, 2.8),)),
+                                  (2, 10, ((3.0, 3.5), (1.0, 1.5))),
+                                  (3, 30, ((2.6, 3.1), (1.2, 1.7))),
+                                  (4, 50, ((2.6, 3.1), (1.2, 1.7))),
+                                  (5, 67, ((2.0, 3.2),))):
         blocked = shapes_of(layout, top, layer, skipped).sized(um(0.5)) + pad_ring.sized(um(1.0)) \
             + keepout + transistors.sized(um(1.0))
         if number < 5:
             blocked += macros.sized(um(0.5))
-        tile = fill_cell(layout, f"gregale_fill_metal{number}", {(layer, 22): [box(0, 0, size, size)]})
-        top.fill_region(frame - blocked, tile.cell_index(), box(0, 0, size, size),
-                        pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)), None)
+        free = frame - blocked
+        for step, (tile_size, tile_pitch) in enumerate(passes):
+            tile = fill_cell(layout, f"gregale_fill_metal{number}_{step}",
+                             {(layer, 22): [box(0, 0, tile_size, tile_size)]})
+            left = pya.Region()
+            top.fill_region(free, tile.cell_index(), box(0, 0, tile_size, tile_size),
+                            pya.Vector(um(tile_pitch), 0), pya.Vector(0, um(tile_pitch)), ORIGIN,
+                            left, pya.Vector(um(0.5), um(0.5)), None)
+            free = left
 
     # TopMetal1 and TopMetal2
     # Squares of 6 um, 3 um clear of the layer's shapes and 4.9 um of any
@@ -199,7 +219,7 @@ def fill(input_file, def_file, output):
             + transistors.sized(um(4.9))
         tile = fill_cell(layout, f"gregale_fill_topmetal{number}", {(layer, 22): [box(0, 0, 6.0, 6.0)]})
         top.fill_region(frame - blocked, tile.cell_index(), box(0, 0, 6.0, 6.0),
-                        pya.Vector(um(9.5), 0), pya.Vector(0, um(9.5)), None)
+                        pya.Vector(um(9.5), 0), pya.Vector(0, um(9.5)), ORIGIN)
 
     for name, layer in (("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30),
                         ("Metal4", 50), ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)):

@@ -100,6 +100,16 @@ load_ff = 10000
 name = "*"
 driver = "sg13g2_buf_4"
 
+# Output pads into the board
+# The specification's board load is 10 pF on every output, above the
+# output pad's own Liberty limits (2.1 pF and 1.2 ns at the slow corner),
+# though its delay tables reach 15 pF. The pads' outside pins are held to their
+# tables' range instead.
+[[timing.macro_pin]]
+name = ["u_pad_s_out_data_*/pad", "u_pad_e_out_data_*/pad", "u_pad_e_out_valid/pad", "u_pad_e_out_clk/pad",
+        "u_pad_n_jtag_tdo/pad"]
+reason = "the specification's 10 pF board load on each output lies above the output pad's Liberty limits (2.1 pF, 1.2 ns at slow), within its delay tables' 15 pF"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
