@@ -11,7 +11,7 @@
 # Antennas: each round puts diodes on the nets that still break the
 # antenna rule and lets the detailed router repair its own markers and the
 # nets that the diodes touched. Rounds stop when both are clean, or after
-# three.
+# two (a round takes 15 to 25 minutes here).
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -53,13 +53,13 @@ foreach inst [$block getInsts] {
 puts "fill cells taken out: $fill_count"
 
 # Room for repair
-# Decap fills every gap of the rows at routing, so one decap cell in three
-# comes out here to make room for the buffers and larger cells of the
+# Decap fills nine in ten of the rows' gaps at routing, so one decap cell in
+# five comes out here to make room for the buffers and larger cells of the
 # repair; the gaps left over take fill cells at the end.
 set count 0
 set decap_removed 0
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_decap_* [[$inst getMaster] getName]] && [incr count] % 3 == 0 } {
+  if { [string match sg13g2_decap_* [[$inst getMaster] getName]] && [incr count] % 5 == 0 } {
     odb::dbInst_destroy $inst
     incr decap_removed
   }
@@ -88,14 +88,10 @@ proc slack_summary { title } {
 }
 
 # Extracted parasitics over every net. Repair estimates the nets that it
-# changes from their placement; the global router follows those changes
-# incrementally, from the routing stage's guides.
+# changes from their placement; global routing runs only after it, for the
+# nets that repair touched. (Incremental global routing during repair
+# stopped with GRT-0703 on this design.)
 set start [clock seconds]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
-global_route -start_incremental
 estimate_parasitics -placement
 extract_corners $build_dir/5_route.odb before
 puts [slack_summary "routed, extracted"]
@@ -104,17 +100,40 @@ puts "extraction [expr { [clock seconds] - $start }] s"
 # Timing repair
 # Each instance's master and place before repair, so that what repair
 # adds, resizes or moves, and legalisation then shifts, is known.
+# The state holds each pin's net too, so that loads moved onto another
+# net count as touched.
 proc instance_states { } {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr { $net == "NULL" ? "-" : [$net getName] }]
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
   }
   return $states
 }
+# The nets at the pads stay as they are: their delays were set at the
+# routing stage (the output bus's fixed delay), and the global router has
+# no segment to a pad pin in the ring (GRT-0703 when repair touched one).
+set pad_nets 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        $net setDoNotTouch 1
+        incr pad_nets
+      }
+    }
+  }
+}
+puts "pad nets held: $pad_nets"
 set before [instance_states]
 set start [clock seconds]
 repair_design
-repair_timing -setup -setup_margin 0.05 -max_utilization 70
+repair_timing -setup -setup_margin 0.2 -max_utilization 70 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 detailed_placement
 set after [instance_states]
@@ -138,7 +157,11 @@ dict for {name net} $touched_nets {
   }
 }
 puts "timing repair: $changed instances added, resized or moved, [dict size $touched_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/5_eco_congestion.rpt
 detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
 puts "timing ECO [expr { [clock seconds] - $start }] s"
 global_connect
@@ -148,7 +171,7 @@ set markers [router_markers $report_dir/5_eco_drc.rpt]
 set antenna_nets [check_antennas]
 puts "after the timing ECO: $antenna_nets antenna nets, $markers router markers"
 
-for { set round 1 } { $round <= 3 && ($antenna_nets > 0 || $markers > 0) } { incr round } {
+for { set round 1 } { $round <= 2 && ($antenna_nets > 0 || $markers > 0) } { incr round } {
   set start [clock seconds]
   if { $antenna_nets > 0 } {
     # A wider margin than at routing, since these nets broke the rule once
