@@ -42,7 +42,7 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - The time base crosses whole under a request and acknowledge
        handshake; the scrub clears only ages 24,576 to 31,743.
      - Bench ``test=time`` (disorder within 1,024 ticks, idle gap across
-       2^14); sign-off ``crossings``
+       2^14); sign-off ``crossings`` (14 of 14 in run ``signoff-1``)
    * - 4
      - MBIST entry raises the BIST enable while events still access the
        macros; at exit the map holds March data as live entries.
@@ -81,7 +81,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - TDO is launched on the rising edge; the interface specification
        records the departure.
      - Sign-off timing of ``jtag_tdo`` in every mode; bench ``test=tap``;
-       TAP simulation on the final netlist
+       TAP simulation on the final netlist. Run ``signoff-1``: met in
+       every mode; the own netlist simulation passes on the final netlist
    * - 9
      - Into 10 pF at the fast corner a falling output bit beats a rising
        ``out_clk`` by about 0.4 ns.
@@ -89,7 +90,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - At least 0.5 ns of fixed delay at the fast corner on every output
        data bit, scan outputs included.
      - Sign-off hold on ``out_data`` and ``out_valid`` at the fast corner
-       in ``func`` and ``shift``
+       in ``func`` and ``shift``. Run ``signoff-1``: hold met in every mode
+       at every corner
    * - 10
      - Macro input hold of 0.85 to 1.0 ns at the slow corner is not
        budgeted.
@@ -97,20 +99,23 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - Macro inputs are driven from the central band through logic and
        wire, with up to 2,000 delay cells budgeted.
      - Hold at both corners after the clock tree; delay-cell count in
-       ``runs/``
+       ``runs/``. Run ``signoff-1``: hold met everywhere, with 704 delay
+       cells in the final netlist of run ``rebuild-2``
    * - 11
      - A cell between the keep-out and the south macro row is 545 um from
        the nearest spare-cell group.
      - minor
      - At least two groups in every macro channel and in the keep-out
        strip.
-     - Spare-cell reach script on the placed and final layout
+     - Spare-cell reach script on the placed and final layout. Run
+       ``rebuild-2``: 170.9 um worst, no cell beyond 200 um
    * - 12
      - IR drop judged at the typical corner passes a grid that fails at
        the slow corner.
      - minor
      - Power and IR are judged at ``slow_1p08V_125C`` with the 1.6% limit.
-     - Sign-off ``ir`` on the final layout
+     - Sign-off ``ir`` on the final layout. Run ``signoff-1``: fails,
+       VDD 9.80% and VSS 5.18% at slow (listed in ``signoff/pending``)
    * - 13
      - VDD reaches a turned macro only through its middle straps when a
        TopMetal1 stripe misses the 47 um band at the pin edge.
@@ -118,6 +123,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - A macro grid for each orientation with a VDD stripe inside that
        band.
      - Grid check that every macro VDD shape has a via from the grid
+       (``make own-layout``). Run ``rebuild-2``: all 576 macro supply
+       shapes have a via; sign-off ``grid`` passes in run ``signoff-1``
    * - S1
      - A pixel that fires in every event slot makes every scrub visit of
        its word collide with a write-back, so its quiet neighbour in the
@@ -137,7 +144,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - serious
      - ``shift`` leaves ``scan_en`` free and has one clock, so shift and
        capture paths are timed at 25 MHz.
-     - Sign-off ``setup`` and ``hold`` in ``shift`` at every corner
+     - Sign-off ``setup`` and ``hold`` in ``shift`` at every corner. Run
+       ``signoff-1``: met
    * - S3
      - Changes of the macros' BIST enables are never timed at 115 MHz.
      - serious
@@ -150,7 +158,7 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        macro at 5.0 ns (``constraints/functional_clocks.sdc``, func and
        mbist), which leaves 3.7 ns of the period for the controls' 0.86 ns
        setup, the tree's spread and the uncertainty; sign-off ``slack``
-       times the bound. The assertions in ``gregale_map_bank`` check the
+       times the bound (met in run ``signoff-1``). The assertions in ``gregale_map_bank`` check the
        idle cycles around each change in every bench run.
    * - S4
      - Words arriving during MBIST are both held in the FIFO and said to

@@ -347,3 +347,27 @@ Kernel depth
 ``KERNEL_BINS`` (16 to 48, in ``gregale_pkg``) scales binning, kernels and
 histogram. It is set from the first synthesis to bring the logic cell count
 nearest 31,000.
+
+Levels
+------
+
+The chip is one flat level, ``gregale``: the eight macros are the kit's
+SRAMs and there is no hardened partition, so sign-off times the whole
+chip in one flat netlist with the final parasitics, and timing across a
+hierarchy of partitions (block views at the top) does not apply.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c0993ee``, the last change to ``rtl/``, on
+which the first whole sign-off of the routed, filled chip ran. From here on
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+The die that the area rule fixes is the larger of the two. At 53% core
+utilisation the synthesised cells (0.527 mm2) and the macros (1.205 mm2)
+need a 1.81 mm core, a die of 2,568 um square (the floorplan stage's
+figure); with the plan's estimate for cells with scan flops, 0.75 mm2, the
+die would be about 2,659 um. The pad ring needs 2,760 um, so it sets the
+die: 2,760 x 2,760 um = 7,617,600 um2, with a core of
+1,999.68 x 1,995.84 um.

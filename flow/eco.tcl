@@ -164,6 +164,18 @@ set_global_routing_layer_adjustment Metal5 0.0
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/5_eco_congestion.rpt
 detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
 puts "timing ECO [expr { [clock seconds] - $start }] s"
+
+# The pad nets are free again for the antenna diodes.
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        $net setDoNotTouch 0
+      }
+    }
+  }
+}
 global_connect
 
 # The router's markers after the timing ECO
@@ -214,6 +226,6 @@ puts $timing_report [slack_summary "after the ECO, extracted"]
 close $timing_report
 puts [exec cat $report_dir/5_eco_timing.rpt]
 foreach corner {slow fast} delay {max min} {
-  report_checks -path_delay $delay -corner $corner -group_path_count 20 -format end \
+  report_checks -path_delay $delay -scenes $corner -group_path_count 20 -format end \
     >> $report_dir/5_eco_timing.rpt
 }

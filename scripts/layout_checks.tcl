@@ -216,11 +216,14 @@ proc wire_shapes { wire } {
       }
       set layer [$decoder getLayer]
     } elseif { $opcode == $::odb::dbWireDecoder_RECT } {
-      lassign [$decoder getRect] dx0 dy0 dx1 dy1
+      # A patch rectangle: the Tcl binding of getRect gives no offsets, so
+      # the patch counts as a square of the layer's width at its point,
+      # which it lies within a micron of.
       if { $last ne {} } {
+        set half [expr { [$layer getWidth] / 2 }]
         lassign $last x y
         lappend shapes [list [$layer getRoutingLevel] [$layer getRoutingLevel] \
-          [list [expr { $x + $dx0 }] [expr { $y + $dy0 }] [expr { $x + $dx1 }] [expr { $y + $dy1 }]]]
+          [list [expr { $x - $half }] [expr { $y - $half }] [expr { $x + $half }] [expr { $y + $half }]]]
       }
     }
   }
