@@ -87,14 +87,18 @@ signoff-1 (the whole sign-off on rebuild-2's final layout)
 
 ``signoff run signoff/gregale.toml -j 12 --record`` in the clean clone of
 rebuild-2, on its ``6_final.odb``, ``6_final.gds`` and ``1_synth.v``;
-the verdict and each check's line are in ``runs/signoff-1.txt``.
+the verdict and each check's line are in ``runs/signoff-1.txt``, and
+its figures in ``runs/signoff.csv`` (written by ``--record``). The verdict
+was SIGNOFF FAIL, since the pending list of that time held only the setup
+rows; ``signoff/pending`` now lists every failure with its figure.
 
 * Passed in every mode at every corner: lock, design, size, structure,
   equiv, rtl, crossings (14 of 14), bench (16 of 16), coverage, mutants,
   gatesim (22 of 22: the bench on the synthesised and the final netlist
   from three random starts and all ones), placement, macros, grid,
   parasitics, corners, constrained, exceptions, sdc, power and lvs (23 of
-  23). Hold is met everywhere.
+  23), goals. Hold is met everywhere. Power at the workload: 121.5 mW
+  at slow (``power_mw``).
 * Failed, each now a row in ``signoff/pending``: setup at slow in ``func``
   and ``mbist`` (-1.461 ns, 60 endpoints, TNS -21.8 ns), electrical (slew
   up to 4.66 ns on 54 pins, capacitance up to 417 fF on 40, at slow),
@@ -116,9 +120,14 @@ Causes and the next pass
 * Clock slew: spare flops on branch nets of the tree, and sinks at the
   ends of long leaf wires. The next pass moves the spares to leaf nets
   and gives the other pins a buffer of their own.
-* IR drop: the straps are far too thin for the chip's 0.34 W at slow:
-  4 um on TopMetal1 and TopMetal2 at a 75.6 um pitch, and a 10 um ring,
-  fed by six pads a rail. The fix is a new grid (straps several times
-  wider, a wider ring), which means a new floorplan and power-grid run.
+* IR drop: at the workload's 121.5 mW at slow, VDD sags to 0.974 V in the
+  central band between the macro rows, worst at its east end beside the
+  one east VDD pad, while the north and south edges stay within 6 mV of
+  1.08 V. The central band is fed only across the macro rows and from the
+  east and west rings, over 4 um TopMetal1 and TopMetal2 straps at a
+  75.6 um pitch and a 10 um ring; the east pad does not appear to feed the
+  ring where it should. Next: check the pads' joins to the ring, and give
+  the central band wide TopMetal2 straps from the east and west rings (a
+  new power-grid run, then the back end again).
 * Metal2 coverage: one window over the south-east macros; a denser Metal2
   fill around the macros.

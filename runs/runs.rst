@@ -109,3 +109,33 @@ number of iterations. A dash means the stage did not produce that figure.
      - -
      - -
      - ``back_end.rst``
+   * - trial (back-1)
+     - 23862f2 (routing stage; earlier RTL)
+     - routed, antenna ECO, GDS; ``signoff run --only`` layout and timing
+     - -1.238 (sign-off)
+     - -123.9
+     - +0.039
+     - about 1,135
+     - fill spacing, Metal2 density
+     - 879,940
+     - ``route.rst``
+   * - rebuild-1
+     - ffd8867
+     - global route (stopped)
+     - -1.151 (global-route estimate)
+     - -4.71
+     - -0.217 (fast)
+     - 2,035
+     - -
+     - -
+     - ``route.rst``
+   * - rebuild-2 / signoff-1
+     - 86102d0 (flow files as run)
+     - final GDS, whole sign-off
+     - -1.461 (sign-off)
+     - -21.8
+     - met (+0.062 fast, extracted)
+     - 616, resolved by detailed routing
+     - M2Fil.h in one window
+     - 665,820
+     - ``route.rst``, ``signoff-1.txt``
