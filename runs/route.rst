@@ -131,3 +131,13 @@ Causes and the next pass
   new power-grid run, then the back end again).
 * Metal2 coverage: one window over the south-east macros; a denser Metal2
   fill around the macros.
+
+pending-check (the failing checks against the new pending list)
+---------------------------------------------------------------
+
+``signoff run signoff/gregale.toml --only
+antenna,electrical,clocks,slack,routing,power,ir`` on the same layout,
+with ``signoff/pending`` as committed: SIGNOFF PARTIAL, with routing,
+antenna, ir, slack, clocks and electrical open (each failure under its
+row) and power passed. DRC was left out of this run (an hour); its row
+rests on run signoff-1's result.
