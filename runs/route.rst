@@ -63,8 +63,9 @@ Tie cells placed beside their loads after global placement.
   after 1,522 s.
 * Extracted before the ECO: -1.927 ns setup (TNS -40.4 ns), +0.049 ns hold
   at fast.
-* ECO (``flow/eco.tcl``, after three starts that stopped on tool errors:
-  GRT-0703 in incremental global routing during repair, DRT-0206 where a
+* ECO (``flow/eco.tcl``, after four starts that stopped on tool errors:
+  GRT-0703 in incremental global routing during repair (twice, the
+  second time after a fresh global route), DRT-0206 where a
   removed buffer's loads had kept their old wires, ODB-0373 where a diode
   met a held pad net): repair_design inserted 81 buffers (39 slew, 25
   fanout and 67 capacitance violations); setup repair, by its own estimate

@@ -72,7 +72,7 @@ Open (the first seven are rows of `signoff/pending`):
 * Mutant survivors that need a faulty memory (the BIST collar and the
   March sequence) have no test at the pins.
 * The results come from the flow's stages run in a clean clone, with the
-  ECO stage restarted three times after tool errors and fixed between
+  ECO stage restarted four times after tool errors and fixed between
   starts (`runs/route.rst`); one uninterrupted `make signoff` from a clean
   checkout has not been run on the committed flow.
 
