@@ -115,7 +115,7 @@ Causes and the next pass
   detoured, and estimates before extraction miss them by over a
   nanosecond. The ECO closes part of it per pass; a second pass (on the
   first one's database, with 20% slew and capacitance margins in
-  repair_design) was started and stopped for time, after it met EST-0104
+  repair_design; not committed) was started and stopped, after it met EST-0104
   in insert_buffer. The worst endpoints sit in the fetch unit's scrub
   logic and the input FIFO's read side.
 * Clock slew: spare flops on branch nets of the tree, and sinks at the
