@@ -100,7 +100,7 @@ sign-off's `bench` check on the RTL.
 | Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup -1.461 ns at slow in `func` and `mbist`; met in `shift` | signoff-1 | open |
 | Hold | met at every corner | met in every mode at every corner | signoff-1 | met |
 | Throughput | 1 event per core cycle (at least 0.9995) | 1.000 output words per core cycle | bench `test=saturate` | met on RTL |
-| Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload` | met on RTL and final netlist |
+| Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload` | met on RTL; the final netlist passes the same run (gatesim) |
 | Latency | at most 12 core cycles | 10 cycles for every word | `make own-latency` | met |
 | Logic cells | about 31,000 | 31,402 at `KERNEL_BINS` = 17; 30,771 in sign-off's count | synth-17, signoff-1 | met |
 | Die | square; 53% or the pad ring | 2,760 um square, set by the pad ring; core 2.0 mm | rebuild-2 | met |
