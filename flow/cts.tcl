@@ -135,6 +135,56 @@ foreach inst [$block getInsts] {
 }
 puts "clock buffers moved off the macros and the keep-out: $moved"
 
+# Spare flops on the leaves
+# The tree builder hangs some spare flops on branch nets, between the
+# buffers of the trunk: in run signoff-1 those clock pins had the slowest
+# edges of the chip (up to 287 ps at the typical corner, against 150 ps).
+# Each spare flop whose clock net is not driven by a leaf buffer moves to
+# the nearest leaf net of the register tree that has fewer than eight
+# loads (the kit's fanout limit).
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_*_pad_clk_core_regs [$inst getName]] } {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y [[$inst findITerm X] getNet]]
+  }
+}
+set spare_flops_moved 0
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] || [$inst findITerm CLK] == "NULL" } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver {}
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if { [string match clkbuf_leaf_* $driver] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y leaf_net
+    if { [llength [$leaf_net getITerms]] - 1 >= 8 } {
+      continue
+    }
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best == {} || $distance < [lindex $best 0] } {
+      set best [list $distance $leaf_net]
+    }
+  }
+  if { $best == {} } {
+    error "no leaf net of the register tree has room for [$inst getName]"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  incr spare_flops_moved
+}
+puts "spare flops moved from branch nets to leaf nets: $spare_flops_moved"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -1,7 +1,10 @@
 # ECO on the routed gregale: timing on extracted parasitics, then the last
 # antenna and router violations
 #
-# Reads 5_route and writes 5_eco, which the final stage reads.
+# A pass reads ECO_IN and writes ECO_OUT (by default 5_route and 5_eco).
+# The flow runs two passes, the second on the first one's database, since
+# each pass's rerouting lengthens some nets that it did not judge; the
+# final stage reads the second's.
 #
 # Timing: the routed design is extracted with the kit's rules, as sign-off
 # extracts it, and setup and hold are repaired on those parasitics. The
@@ -15,7 +18,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 5_route
+set eco_in [expr { [info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route" }]
+set eco_out [expr { [info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_eco" }]
+read_stage $eco_in
 read_constraints
 set_propagated_clock [all_clocks]
 set_signal_layers
@@ -54,8 +59,8 @@ puts "fill cells taken out: $fill_count"
 
 # Room for repair
 # Decap fills nine in ten of the rows' gaps at routing, so one decap cell in
-# five comes out here to make room for the buffers and larger cells of the
-# repair; the gaps left over take fill cells at the end.
+# five comes out in each pass to make room for the buffers and larger cells
+# of the repair; the gaps left over take fill cells at the end.
 set count 0
 set decap_removed 0
 foreach inst [$block getInsts] {
@@ -70,9 +75,9 @@ puts "decap cells taken out: $decap_removed of $count"
 # flow/extract.tcl extracts a database in a session of its own, since
 # extraction alters the router's patch wires.
 proc extract_corners { database tag } {
-  set prefix $::build_dir/5_eco_${tag}
+  set prefix $::build_dir/${::eco_out}_${tag}
   exec env EXTRACT_DB=$database EXTRACT_SPEF=$prefix openroad -no_init -threads [ord::thread_count] \
-    -exit $::flow_dir/extract.tcl >& $::build_dir/logs/5_eco_extract_${tag}.log
+    -exit $::flow_dir/extract.tcl >& $::build_dir/logs/${::eco_out}_extract_${tag}.log
   read_spef -corner slow ${prefix}_slow.spef
   read_spef -corner fast ${prefix}_fast.spef
 }
@@ -93,7 +98,7 @@ proc slack_summary { title } {
 # stopped with GRT-0703 on this design.)
 set start [clock seconds]
 estimate_parasitics -placement
-extract_corners $build_dir/5_route.odb before
+extract_corners $build_dir/$eco_in.odb before
 puts [slack_summary "routed, extracted"]
 puts "extraction [expr { [clock seconds] - $start }] s"
 
@@ -161,8 +166,8 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/5_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/${eco_out}_congestion.rpt
+detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1
 puts "timing ECO [expr { [clock seconds] - $start }] s"
 
 # The pad nets are free again for the antenna diodes.
@@ -179,7 +184,7 @@ foreach inst [$block getInsts] {
 global_connect
 
 # The router's markers after the timing ECO
-set markers [router_markers $report_dir/5_eco_drc.rpt]
+set markers [router_markers $report_dir/${eco_out}_drc.rpt]
 set antenna_nets [check_antennas]
 puts "after the timing ECO: $antenna_nets antenna nets, $markers router markers"
 
@@ -191,13 +196,13 @@ for { set round 1 } { $round <= 2 && ($antenna_nets > 0 || $markers > 0) } { inc
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
     global_connect
   }
-  detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
-  set markers [router_markers $report_dir/5_eco_drc.rpt]
+  detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1
+  set markers [router_markers $report_dir/${eco_out}_drc.rpt]
   set antenna_nets [check_antennas]
   puts "ECO round $round: $antenna_nets antenna nets, $markers router markers,\
     [expr { [clock seconds] - $start }] s"
 }
-check_antennas -report_file $report_dir/5_eco_antennas.rpt
+check_antennas -report_file $report_dir/${eco_out}_antennas.rpt
 
 filler_placement -prefix FILL_ {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -217,15 +222,15 @@ foreach inst [$block getInsts] {
 puts [format "decap %.0f um2, %.1f%% of %.0f um2 of standard cells" $decap_area \
   [expr { 100 * $decap_area / $logic_area }] $logic_area]
 
-write_stage 5_eco
+write_stage $eco_out
 
 # Timing as written, extracted again
-extract_corners $build_dir/5_eco.odb after
-set timing_report [open $report_dir/5_eco_timing.rpt w]
+extract_corners $build_dir/$eco_out.odb after
+set timing_report [open $report_dir/${eco_out}_timing.rpt w]
 puts $timing_report [slack_summary "after the ECO, extracted"]
 close $timing_report
-puts [exec cat $report_dir/5_eco_timing.rpt]
+puts [exec cat $report_dir/${eco_out}_timing.rpt]
 foreach corner {slow fast} delay {max min} {
   report_checks -path_delay $delay -scenes $corner -group_path_count 20 -format end \
-    >> $report_dir/5_eco_timing.rpt
+    >> $report_dir/${eco_out}_timing.rpt
 }

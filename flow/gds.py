@@ -184,20 +184,22 @@ def fill(input_file, def_file, output):
                     pya.Vector(0, um(5.0)), ORIGIN)
 
     # Metal1 to Metal5
-    # Squares 0.5 um clear of the layer's shapes (the rule is 0.42), in one
-    # or two passes: large squares first, then small ones (the filler's
-    # minimum width is 1.0 um) in what is left 0.5 um clear of them, which
-    # reaches between the wires of the logic. The sizes hold each layer
-    # between the kit's global density bounds, 35% and 60%: Metal2, whose
-    # routing is sparse, gets the most, and Metal5, whose routing is dense,
-    # the least. The macros block Metal1 to Metal4 by their outlines, and
+    # Squares 0.5 um clear of the layer's shapes (the filler rule is 0.42),
+    # in one or two passes: large squares first, then small ones (the
+    # filler's minimum width is 1.0 um) in what is left, as far clear of
+    # them, which reaches between the wires of the logic. The sizes hold
+    # each layer between the kit's global density bounds, 35% and 60%:
+    # Metal2, whose routing is sparse, gets the most, and Metal5, whose
+    # routing is dense, the least. Metal2 keeps 0.45 um and a tighter pitch,
+    # since its local density missed 25% in one 800 um window by 0.84 points
+    # at 0.5 um (run signoff-1; 25.5% at 0.45 um on the same layout). The macros block Metal1 to Metal4 by their outlines, and
     # Metal5 runs over them. Nothing goes into the keep-out below TopMetal1.
-    for number, layer, passes in ((1, 8, ((2.0, 2.8),)),
-                                  (2, 10, ((3.0, 3.5), (1.0, 1.5))),
-                                  (3, 30, ((2.6, 3.1), (1.2, 1.7))),
-                                  (4, 50, ((2.6, 3.1), (1.2, 1.7))),
-                                  (5, 67, ((2.0, 3.2),))):
-        blocked = shapes_of(layout, top, layer, skipped).sized(um(0.5)) + pad_ring.sized(um(1.0)) \
+    for number, layer, clearance, passes in ((1, 8, 0.5, ((2.0, 2.8),)),
+                                             (2, 10, 0.45, ((3.0, 3.45), (1.0, 1.45))),
+                                             (3, 30, 0.5, ((2.6, 3.1), (1.2, 1.7))),
+                                             (4, 50, 0.5, ((2.6, 3.1), (1.2, 1.7))),
+                                             (5, 67, 0.5, ((2.0, 3.2),))):
+        blocked = shapes_of(layout, top, layer, skipped).sized(um(clearance)) + pad_ring.sized(um(1.0)) \
             + keepout + transistors.sized(um(1.0))
         if number < 5:
             blocked += macros.sized(um(0.5))
@@ -208,7 +210,7 @@ def fill(input_file, def_file, output):
             left = pya.Region()
             top.fill_region(free, tile.cell_index(), box(0, 0, tile_size, tile_size),
                             pya.Vector(um(tile_pitch), 0), pya.Vector(0, um(tile_pitch)), ORIGIN,
-                            left, pya.Vector(um(0.5), um(0.5)), None)
+                            left, pya.Vector(um(clearance), um(clearance)), None)
             free = left
 
     # TopMetal1 and TopMetal2

@@ -6,25 +6,23 @@ read_stage 2_floorplan
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Each Metal5 stripe lies over a rail of its own net (rails alternate every
-# 3.78 um, VDD on the odd ones). Without a Metal1 to Metal5 connection
-# pdngen reports every Metal5 stripe as an unrepaired channel. Left free,
-# that connection puts vias all along the overlap, a wall on Metal2 to
-# Metal4 that blocked vertical routing every 60 um (37,000 overflows at
-# global route), so it is held to a via array of two columns.
+# Metal1 rails (0.44 um, rows of 3.78 um) join TopMetal1 stripes through
+# stacked vias at every crossing, every 75.6 um along each rail. There are
+# no Metal5 stripes: Metal5 runs along the rails, and an earlier grid with
+# a Metal5 stripe over every sixteenth rail held each of those rails to one
+# two-column via array along its whole length, so that the rows under the
+# stripes were fed from one point and sagged by up to 0.1 V in the sign-off
+# drop analysis of run signoff-1 (every other row sat within 6 mV of the
+# ring). Without them Metal5 is free for signals over the macros.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
   -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 60.48 -offset 2.78 \
-  -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 20.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 20.0 \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 2
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Macro grids

@@ -58,6 +58,13 @@ proc read_constraints { } {
   read_sdc $::project_root/constraints/func.sdc
   source $::platform_dir/setRC.tcl
 
+  # Slew bound for repair
+  # Liberty allows up to 2.5 ns of slew at the slow corner, so repair left
+  # weak buffers on long nets: in run signoff-1 the worst setup path lost
+  # 3.1 ns in two buf_1 cells at 1.4 and 2.0 ns of slew. Repair holds every
+  # net to 0.75 ns here. The bound is the flow's: sign-off keeps Liberty's.
+  set_max_transition 0.75 [current_design]
+
   # Cells that repair must not use, as in synthesis: the pads, which would
   # otherwise serve as buffers, and the platform's own list.
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
