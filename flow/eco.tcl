@@ -122,18 +122,7 @@ proc instance_states { } {
 # The nets at the pads stay as they are: their delays were set at the
 # routing stage (the output bus's fixed delay), and the global router has
 # no segment to a pad pin in the ring (GRT-0703 when repair touched one).
-set pad_nets 0
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        $net setDoNotTouch 1
-        incr pad_nets
-      }
-    }
-  }
-}
+set pad_nets [hold_nets 1 1]
 puts "pad nets held: $pad_nets"
 set before [instance_states]
 set start [clock seconds]
@@ -171,16 +160,7 @@ detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1
 puts "timing ECO [expr { [clock seconds] - $start }] s"
 
 # The pad nets are free again for the antenna diodes.
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        $net setDoNotTouch 0
-      }
-    }
-  }
-}
+hold_nets 0 1
 global_connect
 
 # The router's markers after the timing ECO

@@ -97,6 +97,7 @@ puts [slack_summary "after global routing"]
 
 # Repair on global-route parasitics
 set start [clock seconds]
+hold_nets 1 0
 repair_design
 detailed_placement
 global_route -congestion_iterations 5 -allow_congestion
@@ -127,6 +128,7 @@ repair_timing -hold -hold_margin 0.03 -max_utilization 70
 detailed_placement
 global_route -congestion_iterations 5 -congestion_report_file $report_dir/5_route_congestion.rpt \
   -allow_congestion -verbose
+hold_nets 0 0
 puts "repair [expr { [clock seconds] - $start }] s"
 estimate_parasitics -global_routing
 puts [slack_summary "after repair at global routing"]

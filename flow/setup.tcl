@@ -70,6 +70,30 @@ proc read_constraints { } {
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
+# Nets held through repair
+# The output bus's delay chains keep their cells through repair, since the
+# bus's delays are set by hand in the clock tree stage, and repair_design
+# stops (RSZ-3006) on a net whose load is a dont_touch delay cell. The ECO
+# holds the nets at the pads as well. Antenna repair needs them free again
+# (ODB-0373).
+proc hold_nets { hold with_pads } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pad [string match sg13g2_IOPad* [[$inst getMaster] getName]]
+    if { !($pad && $with_pads) && ![string match output_delay_* [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        $net setDoNotTouch $hold
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 proc set_signal_layers { } {
   set_routing_layers -signal [flow_setting MIN_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER]
 }
