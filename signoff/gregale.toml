@@ -165,3 +165,12 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "jtag_trst_n"]
 reason = "in test mode rst_n drives every reset pin directly and the tester holds it stable through shift and capture; the TAP is not scanned"
+
+# Faults planted in the map macros' models
+# The run binds a fault module into the kit's model, which the design's own
+# bench may not do, so it stands as an extra bench. It counts for coverage
+# and mutants, though not at a release.
+[[extra_bench]]
+top = "gregale_tb"
+files = ["tb/gregale_tb_model.sv", "tb/gregale_tb.sv", "tb/gregale_tb_faults.sv"]
+plusargs = ["+test=mbist_fault"]

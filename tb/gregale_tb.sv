@@ -1393,6 +1393,110 @@ module gregale_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // MBIST against faulty macros
+
+  // The faults are applied by gregale_tb_faults, which the fault bench
+  // binds into every instance of the kit's macro model.
+
+  // Kinds of planted fault
+  localparam int NO_FAULT = 0;
+  localparam int STUCK_CELL = 1;
+  localparam int PORT_A_READ = 2;
+  localparam int PORT_B_READ = 3;
+  localparam int COUPLING = 4;
+
+  int fault_kind = NO_FAULT;
+  int fault_bank = 0;
+  int fault_address = 0;
+  int fault_bit = 0;
+  logic fault_value = 1'b0;
+  int aggressor_address = 0;
+  int aggressor_bit = 0;
+  logic aggressor_start = 1'b0;
+  logic aggressor_last = 1'bx;
+  int faults_found = 0;
+  int fault_probes = 0;
+
+  task automatic plant(input int kind, input int bank, input int address, input int bit_index, input logic value);
+    fault_kind = kind;
+    fault_bank = bank;
+    fault_address = address;
+    fault_bit = bit_index;
+    fault_value = value;
+  endtask
+
+  // The aggressor's change away from start sets the victim to value
+  task automatic plant_coupling(input int bank, input int aggressor, input int aggressor_index, input logic start,
+                                input int victim, input int victim_index, input logic value);
+    aggressor_address = aggressor;
+    aggressor_bit = aggressor_index;
+    aggressor_start = start;
+    aggressor_last = 1'bx;
+    plant(COUPLING, bank, victim, victim_index, value);
+  endtask
+
+  // One fresh request against the planted fault. Only the faulty macro may
+  // fail, and with no fault the test must pass. The fault stays until done,
+  // since the pins do not show where the March ends. What it leaves in the
+  // map is rewritten by the next test, so the run ends on a clean test
+  // before any event is sent.
+  task automatic mbist_fault_trial(input string name);
+    logic [11:0] status;
+    logic [11:0] expected = 12'b0000_0000_0111;
+    if (fault_kind != NO_FAULT) expected = {8'(1 << fault_bank), 4'b0011};
+    mbist_request(1'b1);
+    mbist_wait(1'b1, 400.0, status);
+    fault_kind = NO_FAULT;
+    if (status !== expected) begin
+      fail($sformatf("MBIST with %s: status %b, expected %b (fails 7 to 0, aborted, pass, done, request)", name, status, expected));
+    end else if (expected[2] !== 1'b1) begin
+      faults_found++;
+    end
+    mbist_request(1'b0);
+    mbist_wait(1'b0, 5.0, status);
+    if (status !== 12'b0) fail($sformatf("after the MBIST answer with %s the status is %b", name, status));
+    clear_map();
+  endtask
+
+  // March C- reads every cell in both directions with both values, once
+  // through each port. Each coupled pair is caught by one element alone:
+  // a rising aggressor above its victim by the down (r0, w1), a falling
+  // one below its victim by the closing r0, and a rise at address 0 that
+  // clears the top address by the down (r1, w0).
+  task automatic run_mbist_fault();
+    start_up();
+    tap_leave_reset();
+    configure();
+    if (fault_probes != 8) fail($sformatf("%0d of 8 macro models hold a fault probe (gregale_tb_faults, bound in by the fault bench)", fault_probes));
+
+    plant(STUCK_CELL, 0, 137, 5, 1'b0);
+    mbist_fault_trial("a stuck-at-0 cell in macro 0");
+    plant(STUCK_CELL, 1, 402, 26, 1'b1);
+    mbist_fault_trial("a stuck-at-1 cell in macro 1");
+    plant_coupling(2, 0, 0, 1'b0, 511, 0, 1'b0);
+    mbist_fault_trial("a rise at address 0 clearing address 511 in macro 2");
+    plant(PORT_A_READ, 3, 0, 9, 1'b0);
+    mbist_fault_trial("port A read bit 9 stuck at 0 in macro 3");
+    plant(PORT_B_READ, 4, 0, 19, 1'b1);
+    mbist_fault_trial("port B read bit 19 stuck at 1 in macro 4");
+    plant_coupling(5, 400, 12, 1'b0, 100, 12, 1'b1);
+    mbist_fault_trial("a rise at address 400 setting address 100 in macro 5");
+    plant_coupling(6, 20, 3, 1'b1, 300, 3, 1'b1);
+    mbist_fault_trial("a fall at address 20 setting address 300 in macro 6");
+    plant(STUCK_CELL, 7, 511, 31, 1'b0);
+    mbist_fault_trial("a stuck-at-0 top cell in macro 7");
+    mbist_fault_trial("no fault");
+
+    // Events after the last test see a cleared map
+    traffic_on = 1'b1;
+    wait_ev(300);
+    traffic_on = 1'b0;
+    read_counters();
+    drain();
+    settle_stream();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -1406,6 +1510,7 @@ module gregale_tb;
       "workload": watchdog_ns = 3.0e6;
       "saturate": watchdog_ns = 4.0e5;
       "mbist": watchdog_ns = 3.0e6;
+      "mbist_fault": watchdog_ns = 2.0e6;
       "reset": watchdog_ns = 1.0e6;
       "flush": watchdog_ns = 1.2e7;
       default: watchdog_ns = 1.0e6;
@@ -1435,12 +1540,14 @@ module gregale_tb;
       "reset": run_reset();
       "tap": run_tap();
       "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (!vector_mode || shadow) settle_stream();
     if (!vector_mode) $display("classes seen: %0d signal, %0d afterpulse, %0d crosstalk", classes_seen[0], classes_seen[1], classes_seen[2]);
     if (test_name == "mbist") $display("MBIST answers: %0d aborted, %0d completed under resets, %0d requests never seen", mbist_aborts, mbist_passes, mbist_untouched);
+    if (test_name == "mbist_fault") $display("MBIST faults: %0d of 8 reported in their own macro alone", faults_found);
     $display("%s: %0d output words, %0d gaps holding %0d lost words, %0.0f ns simulated", test_name, out_count, gaps, lost_words, $realtime);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
