@@ -19,7 +19,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb $(FLOW_DIR)/cts.tcl $(GREGALE_
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/route.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	$(call backend_stage,route.tcl,5_route)
 
-# ECO on the routed database in two passes: timing on extracted
+# ECO on the routed database in three passes: timing on extracted
 # parasitics, then antenna diodes and the router's last markers
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	$(call backend_stage,eco.tcl,5_eco)
@@ -27,7 +27,10 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DI
 $(FLOW_BUILD)/5_eco2.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	export ECO_IN=5_eco ECO_OUT=5_eco2 && $(call backend_stage,eco.tcl,5_eco2)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco2.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)
+$(FLOW_BUILD)/5_eco3.odb: $(FLOW_BUILD)/5_eco2.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
+	export ECO_IN=5_eco2 ECO_OUT=5_eco3 ECO_LAST=1 && $(call backend_stage,eco.tcl,5_eco3)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco3.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)
 	$(call backend_stage,finish.tcl,6_final)
 
 # The GDS: cells streamed in, then IHP's seal ring around the die, then
@@ -46,6 +49,6 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/gds.py
 back-scan: $(FLOW_BUILD)/3_scan.odb
 back-cts: $(FLOW_BUILD)/4_cts.odb
 back-route: $(FLOW_BUILD)/5_route.odb
-back-eco: $(FLOW_BUILD)/5_eco2.odb
+back-eco: $(FLOW_BUILD)/5_eco3.odb
 back-final: $(FLOW_BUILD)/6_final.gds
 back-gds: $(FLOW_BUILD)/6_final.gds

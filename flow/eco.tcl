@@ -2,9 +2,10 @@
 # antenna and router violations
 #
 # A pass reads ECO_IN and writes ECO_OUT (by default 5_route and 5_eco).
-# The flow runs two passes, the second on the first one's database, since
-# each pass's rerouting lengthens some nets that it did not judge; the
-# final stage reads the second's.
+# The flow runs three passes, each on the one before, since each pass's
+# rerouting lengthens some nets that it did not judge; the last (ECO_LAST)
+# also takes the misses of the first whole sign-off. The final stage reads
+# the third's.
 #
 # Timing: the routed design is extracted with the kit's rules, as sign-off
 # extracts it, and setup and hold are repaired on those parasitics. The
@@ -125,10 +126,70 @@ proc instance_states { } {
 set pad_nets [hold_nets 1 1]
 puts "pad nets held: $pad_nets"
 set before [instance_states]
+
+# Last pass
+# The third pass repairs what the first whole sign-off of run rebuild-3
+# found on the second pass's layout: 11 buffers over the kit's fanout of 8,
+# hold from scan_en in shift mode at slow (-0.387 ns, 69 SCE pins), and 8
+# clock pins over 150 ps of slew at typical.
+set last_pass [expr { [info exists ::env(ECO_LAST)] && $::env(ECO_LAST) }]
+if { $last_pass } {
+  set_max_fanout 8 [current_design]
+
+  # Clock pins with slow edges
+  # Each register or macro clock pin over 0.17 ns at slow (the pins over
+  # 150 ps at typical; every other pin is under 0.15 ns) gets a buffer of
+  # its own beside it.
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set clock_buffers 0
+  foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= 0.17 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set clock_net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $buffer_master eco_clock_buffer_$clock_buffers]
+    $buffer setLocation {*}[nearest_row_point $x $y]
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+    $buffered_net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $buffered_net
+    $iterm disconnect
+    $iterm connect $buffered_net
+    incr clock_buffers
+  }
+  global_connect
+  puts "clock pins buffered: $clock_buffers"
+}
+
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin 0.2 -max_utilization 70 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
+
+# Hold in shift mode
+# Scan enable arrives 1.0 ns after clk_core at the earliest (the shift
+# constraints), and the tree that repair built for it can beat the clock's
+# own latency at slow. As at routing, the event bus takes the same minimum
+# delay against clk_core for this pass, and the functional constraints are
+# read again after it.
+if { $last_pass } {
+  set event_inputs [get_ports {ev_valid ev_data[*]}]
+  set_case_analysis 1 [get_ports test_mode]
+  unset_input_delay -clock ev_clk $event_inputs
+  set_input_delay -clock clk_core -min 1.0 [get_ports {ev_valid ev_data[*] scan_en}]
+  repair_timing -hold -hold_margin 0.05 -max_utilization 70
+  puts [format "  shift-mode hold: WNS slow %.3f fast %.3f" \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  unset_input_delay -clock clk_core [get_ports {ev_valid ev_data[*] scan_en}]
+  read_sdc $project_root/constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -to [get_ports {out_valid out_data[*]}]
+}
 detailed_placement
 set after [instance_states]
 set touched_nets [dict create]
