@@ -81,8 +81,9 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - TDO is launched on the rising edge; the interface specification
        records the departure.
      - Sign-off timing of ``jtag_tdo`` in every mode; bench ``test=tap``;
-       TAP simulation on the final netlist. Run ``signoff-1``: met in
-       every mode; the own netlist simulation passes on the final netlist
+       TAP simulation on the final netlist. Runs ``signoff-1`` and
+       ``signoff-2``: met in every mode; the own netlist simulation passes
+       on the final netlist
    * - 9
      - Into 10 pF at the fast corner a falling output bit beats a rising
        ``out_clk`` by about 0.4 ns.
@@ -90,8 +91,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - At least 0.5 ns of fixed delay at the fast corner on every output
        data bit, scan outputs included.
      - Sign-off hold on ``out_data`` and ``out_valid`` at the fast corner
-       in ``func`` and ``shift``. Run ``signoff-1``: hold met in every mode
-       at every corner
+       in ``func`` and ``shift``. Runs ``signoff-1`` and ``signoff-2``: no
+       output bit misses hold in any mode at any corner
    * - 10
      - Macro input hold of 0.85 to 1.0 ns at the slow corner is not
        budgeted.
@@ -114,8 +115,9 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        the slow corner.
      - minor
      - Power and IR are judged at ``slow_1p08V_125C`` with the 1.6% limit.
-     - Sign-off ``ir`` on the final layout. Run ``signoff-1``: fails,
-       VDD 9.80% and VSS 5.18% at slow (listed in ``signoff/pending``)
+     - Sign-off ``ir`` on the final layout. Run ``signoff-1``: failed,
+       VDD 9.80% at slow, from rows under Metal5 stripes fed at one point
+       (``runs/closure.rst``). Run ``signoff-2``, grid without them: 0.813%
    * - 13
      - VDD reaches a turned macro only through its middle straps when a
        TopMetal1 stripe misses the 47 um band at the pin edge.
@@ -145,7 +147,9 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - ``shift`` leaves ``scan_en`` free and has one clock, so shift and
        capture paths are timed at 25 MHz.
      - Sign-off ``setup`` and ``hold`` in ``shift`` at every corner. Run
-       ``signoff-1``: met
+       ``signoff-1``: met. Run ``signoff-2``: setup met; hold missed from
+       ``scan_en`` to the scan-enable pins (-0.387 ns at slow), which the
+       ECO's third pass repairs in shift-mode timing
    * - S3
      - Changes of the macros' BIST enables are never timed at 115 MHz.
      - serious

@@ -139,3 +139,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - M2Fil.h in one window
      - 665,820
      - ``route.rst``, ``signoff-1.txt``
+   * - rebuild-3 / signoff-2
+     - 7f68127 (clean clone, one ``make signoff``)
+     - final GDS, whole sign-off, own checks
+     - +0.005 (sign-off)
+     - 0
+     - met in ``func`` and ``mbist``; ``shift`` -0.387 (slow)
+     - 826, resolved by detailed routing
+     - none
+     - 681,761
+     - ``closure.rst``, ``signoff-2.txt``

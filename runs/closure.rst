@@ -1,0 +1,167 @@
+Closure after the first sign-off
+================================
+
+The fixes that the misses of run ``signoff-1`` called for, and the runs
+that judged them before the whole flow ran again.
+
+IR drop
+-------
+
+Sign-off's drop analysis of ``signoff-1`` read 9.80% on VDD and 5.18% on
+VSS against 1.6%. Its voltage map, binned by 200 um, sat within 6 mV of
+the pads everywhere but in the central band between the macro rows. Read
+row by row, the band was not low as a whole. Every sixteenth row, 60.48 um
+apart, sat 50 to 100 mV down, and the rows between them were as good as
+the macro channels.
+
+.. code-block:: text
+
+   y (um)    1404.3   1414.2   1420.9   1466.6   1473.9   1481.8
+   V         1.0744   0.9757   1.0746   1.0745   0.9828   1.0746
+
+Those are the rows under the core grid's Metal5 stripes. Metal5 runs along
+the rails, so a stripe lies over one rail for the whole width of the core,
+and the via array that joined the two was held to two columns (to keep
+Metal2 to Metal4 open), which pdngen placed once along the overlap. At
+each TopMetal1 crossing of such a rail the database held only the via from
+Metal5 to TopMetal1 and no stack down to the rail (read at x = 1013 um,
+y = 1412.7 um), so each of those rails was fed from one point, 2 mm of
+0.44 um Metal1.
+
+The grid now has no Metal5 stripes. Every rail joins TopMetal1 at each
+crossing, every 75.6 um, and Metal5 is free for signals. Both grids were
+compared on the same placement with OpenROAD's drop analysis, the sources
+on the six VDD bond pads as sign-off places them and 50 mW spread over the
+standard cells by area (2 mW a macro). This is a comparison of grids, not
+the sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst VDD (V)
+     - Drop
+   * - with Metal5 stripes (rebuild-2's placement)
+     - 0.574
+     - 46.9%
+   * - without (placement of commit 1cd9148)
+     - 1.057
+     - 2.13%
+
+Power in both analyses was 162 mW as the tool summed it, against sign-off's
+69.7 mW on VDD, so the new grid's drop scales to about 0.9% at the
+workload's power.
+
+Slew bound for repair
+---------------------
+
+The worst setup path of ``signoff-1`` (-1.461 ns, from
+``u_rx.core_time[5]`` to ``u_fetch.scrub_pending[11]``) lost 3.1 ns in two
+``buf_1`` fan-out buffers at 1.4 and 2.0 ns of slew, and 1.3 ns more in a
+``nand4_1`` at 1.5 ns. Liberty allows 2.5 ns at the slow corner, so repair
+left them. The flow now holds every net to 0.75 ns in every stage's repair
+(``read_constraints`` in ``flow/setup.tcl``); sign-off keeps Liberty's
+limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS (ns)
+     - Utilisation
+     - Buffers from repair_design
+   * - placement, Liberty's slew limit
+     - -0.948
+     - 44.8%
+     - 5,901
+   * - placement, 0.75 ns bound
+     - -0.336
+     - 45.2%
+     - 6,860
+
+A second ECO pass with the bound on the routed and ECO'd layout of
+``rebuild-2`` found 941 slew violations, and its repair took the estimate
+from -1.461 ns to -0.576 ns before any sizing for setup. The output bus's
+delay cells are ``dont_touch``, and that run first stopped in
+repair_design (RSZ-3006) on the net into one of them. The delay chains'
+nets are now held through repair too.
+
+Spare flops and clock slew
+--------------------------
+
+Twelve clock pins of ``signoff-1`` had edges over 150 ps at the typical
+corner, the worst of them (287 ps) on spare flops. The tree builder had
+hung 31 of the 74 spare flops on branch nets between trunk buffers. The
+clock tree stage now moves each of them to the nearest leaf net of the
+register tree that has fewer than eight loads.
+
+Metal2 density
+--------------
+
+``signoff-1`` failed M2Fil.h in one window, (1600, 800) to (2400, 1600) um,
+at 24.16% against 25%. Metal2 fill now keeps 0.45 um from the layer's
+shapes (the filler rule is 0.42) on a 3.45 and 1.45 um pitch. Refilled,
+the same layout read 25.51% in that window, its lowest, by a window scan
+of 800 um at a 400 um step that gave 24.16% on the old fill.
+
+Run rebuild-3: one uninterrupted make signoff
+---------------------------------------------
+
+``make signoff`` in a clean clone of commit 7f68127, with ``build/`` empty,
+ran from synthesis to the verdict in 177 minutes (run ``signoff-2`` is its
+sign-off step, excerpt in ``signoff-2.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at slow (ns)
+     - Notes
+   * - placement
+     - -0.336
+     - utilisation 45.2%
+   * - clock trees, after repair
+     - +0.101
+     - 31 spare flops moved to leaf nets; register skew at slow 0.920 ns
+   * - global route, after repair
+     - +0.019
+     - 826 overflows, 720 of them on Metal5 over the macros
+   * - detailed route
+     - -
+     - no marker; 156 antenna nets, 10 after one repair round
+   * - ECO pass 1, extracted
+     - -0.780, then -0.762
+     - 176 slew violations repaired; 0 antenna nets after two rounds
+   * - ECO pass 2, extracted
+     - -0.762, then +0.005
+     - 49 slew violations repaired; hold +0.063 ns at fast
+   * - sign-off
+     - +0.005
+     - see below
+
+Sign-off passed setup in every mode at every corner, IR (0.813%), DRC with
+no marker, LVS, antenna, slew and capacitance, and every check of the
+function. It failed on the pending rows that the fixes had made stale, and
+on three misses:
+
+* 11 buffers over the fanout of 8 (the worst 10), placed by slew repair,
+  since the flow set no fanout bound.
+* Hold in ``shift`` from ``scan_en`` to scan-enable pins, -0.387 ns at slow
+  and -0.071 ns at typical. The shift constraints put ``scan_en`` 1.0 ns
+  after ``clk_core``, and the flow had never timed it against the clock:
+  the functional constraints hold it at 0. With slew repair its tree got
+  strong buffers and beat the clock's 2.8 ns latency at slow.
+* 8 clock pins over 150 ps at typical, the worst 240 ps on an ``out_data``
+  register, all at the far end of long leaf wires. The spare flops no
+  longer appear.
+
+Third ECO pass
+--------------
+
+The last pass (``5_eco3``, ``ECO_LAST=1``, commit f1f4c50) sets a fanout
+bound of 8 for repair, buffers each clock pin whose slew at slow is over
+0.17 ns (the pins over 150 ps at typical; every other pin was under
+0.15 ns), and repairs hold once more with ``test_mode`` high and
+``scan_en`` and the event bus 1.0 ns after ``clk_core``. Passes one and
+two are unchanged, so run ``rebuild-3b`` restarted from the third pass on
+the second pass's database of run ``rebuild-3``.
