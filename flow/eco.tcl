@@ -163,6 +163,12 @@ if { $last_pass } {
   }
   global_connect
   puts "clock pins buffered: $clock_buffers"
+
+  # Repair stops on parasitics that the edits left inconsistent (EST-0104),
+  # so the new nets are estimated and the extracted ones read again.
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/${eco_out}_before_slow.spef
+  read_spef -corner fast $build_dir/${eco_out}_before_fast.spef
 }
 
 set start [clock seconds]
