@@ -294,9 +294,12 @@ The reach is measured on the placed design.
 Power
 -----
 
-The core grid has Metal1 rails, stripes on Metal5, TopMetal1 and
-TopMetal2, and a TopMetal1 and TopMetal2 core ring fed from the six VDD and
-six VSS pads. Each turned macro has its supply pins upright on Metal4, so a
+The core grid has Metal1 rails, 4 um stripes on TopMetal1 and TopMetal2 at
+a 75.6 um pitch, and a TopMetal1 and TopMetal2 core ring fed from the six
+VDD and six VSS pads. Every rail joins each TopMetal1 stripe that it
+crosses through a via stack. The grid has no Metal5 stripes, since Metal5
+runs along the rails and a stripe there would hide the rail below it from
+the stacks. Each turned macro has its supply pins upright on Metal4, so a
 macro grid for each orientation joins them through Metal5 from TopMetal1
 stripes, with a VDD stripe inside the 47 um band of VDD stubs at the pin
 edge. Decap cells take at least 5% of the standard-cell area and go in
