@@ -165,3 +165,12 @@ bound of 8 for repair, buffers each clock pin whose slew at slow is over
 ``scan_en`` and the event bus 1.0 ns after ``clk_core``. Passes one and
 two are unchanged, so run ``rebuild-3b`` restarted from the third pass on
 the second pass's database of run ``rebuild-3``.
+
+Its sign-off (run ``signoff-3``) passed shift-mode hold (+0.048 ns at
+slow), clock slew (93 ps worst at typical), IR (0.821%), antenna, LVS and
+every function check. It failed setup at slow by 0.128 ns on three F3
+window endpoints, which the second pass had met and the third pass's
+reroute lengthened; fanout on the same 11 buffers, which drive 9 or 10 of
+a macro's mask pins (``B_BM``) and which repair did not split under its
+fanout bound; and Metal5 density, 24.98% against 25% in the window
+(800, 800) to (1600, 1600) um. Each is a row of ``signoff/pending``.

@@ -149,3 +149,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - 681,761
      - ``closure.rst``, ``signoff-2.txt``
+   * - rebuild-3b / signoff-3
+     - 644cb09 (third ECO pass on rebuild-3's second pass)
+     - final GDS, whole sign-off, own checks
+     - -0.128 (sign-off)
+     - -0.265
+     - met in every mode (+0.048 shift, slow)
+     - resolved by detailed routing
+     - M5Fil.h in one window
+     - 682,485
+     - ``closure.rst``, ``signoff-3.txt``

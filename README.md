@@ -11,7 +11,7 @@ level, `gregale`, on IHP SG13G2 at 115 MHz: eight two-port 512 x 32 SRAMs,
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of run `rebuild-3` (`runs/routed.png`,
+The picture is the final layout of run `rebuild-3b` (`runs/routed.png`,
 made by `scripts/layout_picture.py`): the top level's routing on Metal2
 (blue), Metal3 (green), Metal4 (yellow) and Metal5 (red) and the grid's
 TopMetal1 and TopMetal2 straps (grey), with the eight macros, the pads and
@@ -74,15 +74,20 @@ Open:
   March operations (only a fault that March C- need not catch would show
   them), and three address compares of the scrub's clear.
 
-Run `rebuild-3b` (commit 644cb09) restarts from the third ECO pass on the
+Run `rebuild-3b` (commit 644cb09) restarted from the third ECO pass on the
 second pass's database of run `rebuild-3`, since passes one and two are
 unchanged: the databases up to the second pass were copied from that run
 and marked current, so `make signoff` ran only the third pass and what
-follows it. In its repair, 16 fanout violations and 33 slew violations were
-fixed, 14 clock pins got their own buffer, and one buffer on the scan
-enable tree took shift-mode hold from -0.387 ns to +0.054 ns at slow in the
-flow's timing. Its routing, GDS and sign-off had not finished when this
-status was written, so none of the figures above comes from it.
+follows it (106 minutes). Its sign-off (run `signoff-3`, excerpt in
+`runs/signoff-3.txt`) gave SIGNOFF FAIL with 25 checks passed. The third
+pass closed shift-mode hold (+0.048 ns at slow) and clock slew (93 ps
+worst at typical), and IR stays at 0.821%. It missed three things, each a
+row of `signoff/pending` with its figure: setup -0.128 ns at slow on 3
+endpoints (the pass's reroute lengthened the F3 window paths that the
+second pass had met), fanout on 11 buffers into the macros' mask pins (the
+repair's fanout bound did not split them), and Metal5 density at 24.98%
+in one 800 um window (M5Fil.h). The figures in the table below are
+`signoff-2`'s.
 
 ## Targets and measured results
 
