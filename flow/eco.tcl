@@ -2,10 +2,13 @@
 # antenna and router violations
 #
 # A pass reads ECO_IN and writes ECO_OUT (by default 5_route and 5_eco).
-# The flow runs three passes, each on the one before, since each pass's
-# rerouting lengthens some nets that it did not judge; the last (ECO_LAST)
-# also takes the misses of the first whole sign-off. The final stage reads
-# the third's.
+# The flow runs four passes, each on the one before, since each pass's
+# rerouting lengthens some nets that it did not judge. The third and fourth
+# (ECO_LAST) also take the misses of the first whole sign-offs. The fourth
+# (ECO_TOUCHUP) is a touch-up: it writes its input unchanged when timing,
+# shift-mode hold, fanout and clock slew are already met, and otherwise
+# only resizes cells for setup, so that it reroutes few nets. The final
+# stage reads the fourth's.
 #
 # Timing: the routed design is extracted with the kit's rules, as sign-off
 # extracts it, and setup and hold are repaired on those parasitics. The
@@ -45,6 +48,108 @@ proc router_markers { report } {
   return $count
 }
 
+proc clock_pins_over { limit } {
+  set pins {}
+  foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $limit } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Shift-mode timing for hold
+# Scan enable arrives 1.0 ns after clk_core at the earliest (the shift
+# constraints), and the tree that repair built for it can beat the clock's
+# own latency at slow. As at routing, the event bus takes the same minimum
+# delay against clk_core, and the functional constraints are read again
+# after it.
+proc shift_timing { on } {
+  set inputs [get_ports {ev_valid ev_data[*] scan_en}]
+  if { $on } {
+    set_case_analysis 1 [get_ports test_mode]
+    unset_input_delay -clock ev_clk [get_ports {ev_valid ev_data[*]}]
+    set_input_delay -clock clk_core -min 1.0 $inputs
+  } else {
+    unset_input_delay -clock clk_core $inputs
+    read_sdc $::project_root/constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    # A variable, since STA reads the command's text for its source line
+    # and cannot take the braces inside a procedure's brackets.
+    set outputs [get_ports {out_valid out_data[*]}]
+    set_false_path -to $outputs
+  }
+}
+
+# Extraction
+# flow/extract.tcl extracts a database in a session of its own, since
+# extraction alters the router's patch wires.
+proc extract_corners { database tag } {
+  set prefix $::build_dir/${::eco_out}_${tag}
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$prefix openroad -no_init -threads [ord::thread_count] \
+    -exit $::flow_dir/extract.tcl >& $::build_dir/logs/${::eco_out}_extract_${tag}.log
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
+}
+
+proc slack_summary { title } {
+  set lines [list $title]
+  foreach corner {slow fast} {
+    lappend lines [format "  %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  return [join $lines \n]
+}
+
+
+# Extracted parasitics over every net. Repair estimates the nets that it
+# changes from their placement; global routing runs only after it, for the
+# nets that repair touched. (Incremental global routing during repair
+# stopped with GRT-0703 on this design.)
+set start [clock seconds]
+estimate_parasitics -placement
+extract_corners $build_dir/$eco_in.odb before
+puts [slack_summary "routed, extracted"]
+puts "extraction [expr { [clock seconds] - $start }] s"
+
+set last_pass [expr { [info exists ::env(ECO_LAST)] && $::env(ECO_LAST) }]
+set touchup [expr { [info exists ::env(ECO_TOUCHUP)] && $::env(ECO_TOUCHUP) }]
+
+# Touch-up pass: nothing to do
+# The input goes out unchanged, fill and all, when every figure that the
+# passes repair is met on its extracted parasitics.
+if { $touchup } {
+  shift_timing 1
+  set shift_hold [expr { min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) }]
+  shift_timing 0
+  set figures [dict create \
+    setup [sta::worst_slack -corner slow -max] \
+    hold [expr { min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) }] \
+    shift_hold $shift_hold \
+    fanout_over [fanout_over 8] \
+    clock_pins_over [llength [clock_pins_over 0.17]]]
+  puts "touch-up: $figures"
+  if { [dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 && [dict get $figures shift_hold] >= 0 &&
+       [dict get $figures fanout_over] == 0 && [dict get $figures clock_pins_over] == 0 } {
+    puts "touch-up: all met, the input goes out unchanged"
+    write_stage $eco_out
+    foreach corner {slow fast} {
+      file copy -force $build_dir/${eco_out}_before_${corner}.spef $build_dir/${eco_out}_after_${corner}.spef
+    }
+    set timing_report [open $report_dir/${eco_out}_timing.rpt w]
+    puts $timing_report [slack_summary "after the ECO (unchanged), extracted"]
+    close $timing_report
+    foreach corner {slow fast} delay {max min} {
+      report_checks -path_delay $delay -scenes $corner -group_path_count 20 -format end \
+        >> $report_dir/${eco_out}_timing.rpt
+    }
+    exit
+  }
+}
+
 # Fill cells out
 # Only the routing stage's fill cells (FILL_*) come out: remove_fillers
 # would take the decap too, whose LEF class is CORE SPACER as well.
@@ -72,37 +177,6 @@ foreach inst [$block getInsts] {
 }
 puts "decap cells taken out: $decap_removed of $count"
 
-# Extraction
-# flow/extract.tcl extracts a database in a session of its own, since
-# extraction alters the router's patch wires.
-proc extract_corners { database tag } {
-  set prefix $::build_dir/${::eco_out}_${tag}
-  exec env EXTRACT_DB=$database EXTRACT_SPEF=$prefix openroad -no_init -threads [ord::thread_count] \
-    -exit $::flow_dir/extract.tcl >& $::build_dir/logs/${::eco_out}_extract_${tag}.log
-  read_spef -corner slow ${prefix}_slow.spef
-  read_spef -corner fast ${prefix}_fast.spef
-}
-
-proc slack_summary { title } {
-  set lines [list $title]
-  foreach corner {slow fast} {
-    lappend lines [format "  %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-  return [join $lines \n]
-}
-
-# Extracted parasitics over every net. Repair estimates the nets that it
-# changes from their placement; global routing runs only after it, for the
-# nets that repair touched. (Incremental global routing during repair
-# stopped with GRT-0703 on this design.)
-set start [clock seconds]
-estimate_parasitics -placement
-extract_corners $build_dir/$eco_in.odb before
-puts [slack_summary "routed, extracted"]
-puts "extraction [expr { [clock seconds] - $start }] s"
-
 # Timing repair
 # Each instance's master and place before repair, so that what repair
 # adds, resizes or moves, and legalisation then shifts, is known.
@@ -127,14 +201,17 @@ set pad_nets [hold_nets 1 1]
 puts "pad nets held: $pad_nets"
 set before [instance_states]
 
-# Last pass
-# The third pass repairs what the first whole sign-off of run rebuild-3
-# found on the second pass's layout: 11 buffers over the kit's fanout of 8,
-# hold from scan_en in shift mode at slow (-0.387 ns, 69 SCE pins), and 8
-# clock pins over 150 ps of slew at typical.
-set last_pass [expr { [info exists ::env(ECO_LAST)] && $::env(ECO_LAST) }]
+# Last passes
+# The third and fourth passes repair what the whole sign-offs of runs
+# rebuild-3 and rebuild-3b found: buffers over the kit's fanout of 8 (11 in
+# both), hold from scan_en in shift mode at slow (-0.387 ns, 69 SCE pins,
+# signoff-2), and clock pins over 150 ps of slew at typical (8, signoff-2).
 if { $last_pass } {
   set_max_fanout 8 [current_design]
+
+  # Fanout over the kit's 8, which repair's bound does not split (the
+  # macros' mask pins; see split_fanout)
+  puts "fanout split: [split_fanout 8 eco_fanout_split_[string map {5_ {}} $eco_out]] buffers"
 
   # Clock pins with slow edges
   # Each register or macro clock pin over 0.17 ns at slow (the pins over
@@ -142,18 +219,14 @@ if { $last_pass } {
   # its own beside it.
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
   set clock_buffers 0
-  foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
-    set slew [get_property $pin slew_max]
-    if { $slew eq "" || $slew <= 0.17 } {
-      continue
-    }
+  foreach pin [clock_pins_over 0.17] {
     set iterm [sta::sta_to_db_pin $pin]
     set clock_net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $buffer_master eco_clock_buffer_$clock_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master eco_clock_buffer_${eco_out}_$clock_buffers]
     $buffer setLocation {*}[nearest_row_point $x $y]
     $buffer setPlacementStatus PLACED
-    set buffered_net [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+    set buffered_net [odb::dbNet_create $block eco_clock_net_${eco_out}_$clock_buffers]
     $buffered_net setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
     [$buffer findITerm X] connect $buffered_net
@@ -173,28 +246,22 @@ if { $last_pass } {
 
 set start [clock seconds]
 repair_design
-repair_timing -setup -setup_margin 0.2 -max_utilization 70 -skip_buffer_removal
+if { $touchup } {
+  # Resizing and pin swaps only, to a smaller margin: few cells change,
+  # so few nets are routed again.
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -max_utilization 70
+} else {
+  repair_timing -setup -setup_margin 0.2 -max_utilization 70 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 
-# Hold in shift mode
-# Scan enable arrives 1.0 ns after clk_core at the earliest (the shift
-# constraints), and the tree that repair built for it can beat the clock's
-# own latency at slow. As at routing, the event bus takes the same minimum
-# delay against clk_core for this pass, and the functional constraints are
-# read again after it.
+# Hold in shift mode (see shift_timing)
 if { $last_pass } {
-  set event_inputs [get_ports {ev_valid ev_data[*]}]
-  set_case_analysis 1 [get_ports test_mode]
-  unset_input_delay -clock ev_clk $event_inputs
-  set_input_delay -clock clk_core -min 1.0 [get_ports {ev_valid ev_data[*] scan_en}]
+  shift_timing 1
   repair_timing -hold -hold_margin 0.05 -max_utilization 70
   puts [format "  shift-mode hold: WNS slow %.3f fast %.3f" \
     [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-  unset_input_delay -clock clk_core [get_ports {ev_valid ev_data[*] scan_en}]
-  read_sdc $project_root/constraints/func.sdc
-  set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -to [get_ports {out_valid out_data[*]}]
+  shift_timing 0
 }
 detailed_placement
 set after [instance_states]
@@ -205,10 +272,26 @@ dict for {name state} $after {
     continue
   }
   incr changed
+  # An instance that kept its master and place but has a pin on another
+  # net (a macro whose mask pins the fanout split moved) touches only the
+  # nets of those pins, the one left and the one joined, not its other
+  # nets.
+  set kept [expr { [dict exists $before $name] &&
+                   [lrange [dict get $before $name] 0 2] == [lrange $state 0 2] }]
+  set old_pins [expr { [dict exists $before $name] ? [lindex [dict get $before $name] 3] : {} }]
+  set index 0
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched_nets [$net getName] $net
+    set net_name [expr { $net == "NULL" ? "-" : [$net getName] }]
+    set old_name [lindex $old_pins $index]
+    incr index
+    if { $kept && $old_name eq $net_name } {
+      continue
+    }
+    foreach one [list $net [expr { $kept && $old_name ne "-" ? [$block findNet $old_name] : "NULL" }]] {
+      if { $one != "NULL" && [$one getSigType] ni {POWER GROUND} } {
+        dict set touched_nets [$one getName] $one
+      }
     }
   }
 }

@@ -192,13 +192,17 @@ def fill(input_file, def_file, output):
     # Metal2, whose routing is sparse, gets the most, and Metal5, whose
     # routing is dense, the least. Metal2 keeps 0.45 um and a tighter pitch,
     # since its local density missed 25% in one 800 um window by 0.84 points
-    # at 0.5 um (run signoff-1; 25.5% at 0.45 um on the same layout). The macros block Metal1 to Metal4 by their outlines, and
-    # Metal5 runs over them. Nothing goes into the keep-out below TopMetal1.
+    # at 0.5 um (run signoff-1; 25.5% at 0.45 um on the same layout).
+    # Metal5 takes small squares in a second pass as well, since with large
+    # squares alone it covered 24.98% of the window (800, 800) to (1600,
+    # 1600) um against 25% (run signoff-3). The macros block Metal1 to
+    # Metal4 by their outlines, and Metal5 runs over them. Nothing goes into
+    # the keep-out below TopMetal1.
     for number, layer, clearance, passes in ((1, 8, 0.5, ((2.0, 2.8),)),
                                              (2, 10, 0.45, ((3.0, 3.45), (1.0, 1.45))),
                                              (3, 30, 0.5, ((2.6, 3.1), (1.2, 1.7))),
                                              (4, 50, 0.5, ((2.6, 3.1), (1.2, 1.7))),
-                                             (5, 67, 0.5, ((2.0, 3.2),))):
+                                             (5, 67, 0.5, ((2.0, 3.2), (1.2, 1.7)))):
         blocked = shapes_of(layout, top, layer, skipped).sized(um(clearance)) + pad_ring.sized(um(1.0)) \
             + keepout + transistors.sized(um(1.0))
         if number < 5:

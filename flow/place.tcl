@@ -252,6 +252,9 @@ set start [clock seconds]
 repair_timing -setup -setup_margin 0.0 -max_utilization 70
 puts "repair_timing [expr { [clock seconds] - $start }] s"
 
+# Fanout over the kit's 8 that repair leaves (see split_fanout)
+puts "fanout split: [split_fanout 8 place_fanout_split] buffers"
+
 # Legalisation
 set start [clock seconds]
 detailed_placement

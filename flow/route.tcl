@@ -99,6 +99,7 @@ puts [slack_summary "after global routing"]
 set start [clock seconds]
 hold_nets 1 0
 repair_design
+puts "fanout split: [split_fanout 8 route_fanout_split] buffers"
 detailed_placement
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing

@@ -116,3 +116,122 @@ proc nearest_row_point { x y } {
   }
   return $best
 }
+
+# Fanout split
+# Sign-off holds every driver to the kit's fanout of 8. Repair's fanout
+# bound passes over the nets into the macros' mask pins (B_BM): in run
+# signoff-3 eleven buffers still drove 9 or 10 such pins after a repair
+# with set_max_fanout 8. Each net over the bound keeps its nearest sinks,
+# and its farthest go to new buffers of the driver's own size (buf_4 for
+# a gate), placed at their centre, so that the net and each new one drive
+# at most `limit` pins. Held nets, nets with a port, power and clocks are
+# left as they are (the spare cells' tie nets are held). The caller
+# legalises. Returns the number of buffers added.
+proc split_fanout { limit prefix } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set added 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    set count [llength $sinks]
+    if { $driver eq "" || $count <= $limit || ![fanout_splittable $driver $sinks] } {
+      continue
+    }
+    # Buffers needed: the net keeps limit - groups sinks and each group
+    # takes at most limit.
+    set groups 1
+    while { $count - ($limit - $groups) > $groups * $limit } {
+      incr groups
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set by_distance {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend by_distance [list [expr { hypot($x - $driver_x, $y - $driver_y) }] $x $y $iterm]
+    }
+    set by_distance [lsort -real -index 0 $by_distance]
+    set moved [lrange $by_distance [expr { $limit - $groups }] end]
+    set driver_master [[$driver getInst] getMaster]
+    set master_name [expr { [string match sg13g2_buf_* [$driver_master getName]] ? [$driver_master getName] : "sg13g2_buf_4" }]
+    set master [$db findMaster $master_name]
+    set per_group [expr { int(ceil(double([llength $moved]) / $groups)) }]
+    for { set group 0 } { $group < $groups } { incr group } {
+      set members [lrange $moved [expr { $group * $per_group }] [expr { ($group + 1) * $per_group - 1 }]]
+      if { $members eq {} } {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        set sum_x [expr { $sum_x + [lindex $member 1] }]
+        set sum_y [expr { $sum_y + [lindex $member 2] }]
+      }
+      set x [expr { int($sum_x / [llength $members]) }]
+      set y [expr { int($sum_y / [llength $members]) }]
+      set name ${prefix}_$added
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation {*}[nearest_row_point $x $y]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      foreach member $members {
+        set iterm [lindex $member 3]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      incr added
+    }
+  }
+  return $added
+}
+
+# A net that the split may take: driven by a standard cell, not a pad,
+# and into no clock pin, since before the clock tree the clock nets are
+# not yet typed CLOCK and the tree builds their fanout itself.
+proc fanout_splittable { driver sinks } {
+  if { ![string match sg13g2_* [[[$driver getInst] getMaster] getName]] ||
+       [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  foreach iterm $sinks {
+    if { [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK} } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets that the split would take, over a fanout bound
+proc fanout_over { limit } {
+  set over 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { $driver ne "" && [llength $sinks] > $limit && [fanout_splittable $driver $sinks] } {
+      incr over
+    }
+  }
+  return $over
+}
