@@ -19,7 +19,8 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb $(FLOW_DIR)/cts.tcl $(GREGALE_
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/route.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	$(call backend_stage,route.tcl,5_route)
 
-# ECO on the routed database in four passes, the last a touch-up: timing
+# ECO on the routed database in three passes and up to three touch-up
+# rounds: timing
 # on extracted parasitics, then antenna diodes and the router's last
 # markers
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
@@ -31,10 +32,17 @@ $(FLOW_BUILD)/5_eco2.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR
 $(FLOW_BUILD)/5_eco3.odb: $(FLOW_BUILD)/5_eco2.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	export ECO_IN=5_eco2 ECO_OUT=5_eco3 ECO_LAST=1 && $(call backend_stage,eco.tcl,5_eco3)
 
+# Touch-up rounds: each writes its input unchanged once all is met
 $(FLOW_BUILD)/5_eco4.odb: $(FLOW_BUILD)/5_eco3.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	export ECO_IN=5_eco3 ECO_OUT=5_eco4 ECO_LAST=1 ECO_TOUCHUP=1 && $(call backend_stage,eco.tcl,5_eco4)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco4.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)
+$(FLOW_BUILD)/5_eco5.odb: $(FLOW_BUILD)/5_eco4.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
+	export ECO_IN=5_eco4 ECO_OUT=5_eco5 ECO_LAST=1 ECO_TOUCHUP=1 && $(call backend_stage,eco.tcl,5_eco5)
+
+$(FLOW_BUILD)/5_eco6.odb: $(FLOW_BUILD)/5_eco5.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
+	export ECO_IN=5_eco5 ECO_OUT=5_eco6 ECO_LAST=1 ECO_TOUCHUP=1 && $(call backend_stage,eco.tcl,5_eco6)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco6.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)
 	$(call backend_stage,finish.tcl,6_final)
 
 # The GDS: cells streamed in, then IHP's seal ring around the die, then
@@ -53,6 +61,6 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/gds.py
 back-scan: $(FLOW_BUILD)/3_scan.odb
 back-cts: $(FLOW_BUILD)/4_cts.odb
 back-route: $(FLOW_BUILD)/5_route.odb
-back-eco: $(FLOW_BUILD)/5_eco4.odb
+back-eco: $(FLOW_BUILD)/5_eco6.odb
 back-final: $(FLOW_BUILD)/6_final.gds
 back-gds: $(FLOW_BUILD)/6_final.gds

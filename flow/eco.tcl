@@ -2,13 +2,19 @@
 # antenna and router violations
 #
 # A pass reads ECO_IN and writes ECO_OUT (by default 5_route and 5_eco).
-# The flow runs four passes, each on the one before, since each pass's
-# rerouting lengthens some nets that it did not judge. The third and fourth
-# (ECO_LAST) also take the misses of the first whole sign-offs. The fourth
-# (ECO_TOUCHUP) is a touch-up: it writes its input unchanged when timing,
-# shift-mode hold, fanout and clock slew are already met, and otherwise
-# only resizes cells for setup, so that it reroutes few nets. The final
-# stage reads the fourth's.
+# The flow runs three passes and then up to three touch-up rounds, each
+# on the one before, since each pass's rerouting lengthens some nets that
+# it did not judge. The third pass and the rounds (ECO_LAST) also take the
+# misses of the first whole sign-offs. A touch-up round (ECO_TOUCHUP)
+# writes its input unchanged when timing, shift-mode hold, fanout and
+# clock slew are already met, and otherwise repairs setup by resizing,
+# pin swaps and buffers alone, so that it reroutes few nets. The final
+# stage reads the last round's.
+#
+# Repair judges the nets that it changes on placement estimates, which
+# fall short of the routed nets here: on run rebuild-3b's third pass a
+# round saw -0.128 ns go to +0.103 ns and then measured -0.067 ns after
+# routing, so the rounds repeat rather than widen the margin.
 #
 # Timing: the routed design is extracted with the kit's rules, as sign-off
 # extracts it, and setup and hold are repaired on those parasitics. The
@@ -247,9 +253,10 @@ if { $last_pass } {
 set start [clock seconds]
 repair_design
 if { $touchup } {
-  # Resizing and pin swaps only, to a smaller margin: few cells change,
-  # so few nets are routed again.
-  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -max_utilization 70
+  # Resizing, pin swaps and buffers only, to a smaller margin: few cells
+  # change, so few nets are routed again. A buffer is the only repair for
+  # a gate that has no larger size (nand4_1 into a long net, rebuild-3b).
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -max_utilization 70
 } else {
   repair_timing -setup -setup_margin 0.2 -max_utilization 70 -skip_buffer_removal
 }
