@@ -184,6 +184,10 @@ foreach inst [$block getInsts] {
 puts "decap cells taken out: $decap_removed of $count"
 
 # Timing repair
+# No pin swaps: a swap on the routed database crashed repair in the
+# global router's dirty-net update (signal 11 in addDirtyNet, second
+# touch-up round on rebuild-3b's layout).
+#
 # Each instance's master and place before repair, so that what repair
 # adds, resizes or moves, and legalisation then shifts, is known.
 # The state holds each pin's net too, so that loads moved onto another
@@ -253,12 +257,12 @@ if { $last_pass } {
 set start [clock seconds]
 repair_design
 if { $touchup } {
-  # Resizing, pin swaps and buffers only, to a smaller margin: few cells
-  # change, so few nets are routed again. A buffer is the only repair for
-  # a gate that has no larger size (nand4_1 into a long net, rebuild-3b).
-  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -max_utilization 70
+  # Resizing and buffers only, to a smaller margin: few cells change, so
+  # few nets are routed again. A buffer is the only repair for a gate that
+  # has no larger size (nand4_1 into a long net, rebuild-3b).
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,buffer" -max_utilization 70
 } else {
-  repair_timing -setup -setup_margin 0.2 -max_utilization 70 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.2 -max_utilization 70 -skip_buffer_removal -skip_pin_swap
 }
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 
