@@ -183,6 +183,72 @@ foreach inst [$block getInsts] {
 }
 puts "decap cells taken out: $decap_removed of $count"
 
+# Sizing of the touch-up rounds
+# Repair's setup moves crashed on the second round's database (signal 11
+# in the global router's dirty-net callback, for a resize and for a pin
+# swap alike), so a round sizes cells itself. Each step takes every
+# endpoint within the margin at slow and, on its worst path, the driver
+# with the slowest output edge that has a larger size, and swaps it up.
+# The nets keep their extracted parasitics, since only pin loads change,
+# and legalisation and routing below take the wider cells.
+proc larger_master { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size] } {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if { $next <= $size } {
+      continue
+    }
+    set name $stem$next
+    set candidate [[ord::get_db] findMaster $name]
+    if { $candidate != "NULL" && $name ni {sg13g2_dfrbp_2} } {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc size_up_paths { margin steps } {
+  set sized 0
+  for { set step 0 } { $step < $steps } { incr step } {
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin]
+    set changed 0
+    set done {}
+    foreach end $ends {
+      set best ""
+      set best_slew 0.0
+      foreach pin [[$end path] pins] {
+        if { [get_property $pin direction] ne "output" || [catch { sta::sta_to_db_pin $pin } iterm] ||
+             $iterm eq "" || $iterm == "NULL" } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [$inst isDoNotTouch] || [$inst getName] in $done || [larger_master [$inst getMaster]] eq "" } {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if { $slew ne "" && $slew > $best_slew } {
+          set best $inst
+          set best_slew $slew
+        }
+      }
+      if { $best ne "" } {
+        $best swapMaster [larger_master [$best getMaster]]
+        lappend done [$best getName]
+        incr changed
+      }
+    }
+    incr sized $changed
+    puts [format "  step %d: %d paths within %.2f ns, %d cells sized, WNS %.3f" $step [llength $ends] $margin \
+      $changed [sta::worst_slack -corner slow -max]]
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $sized
+}
+
 # Timing repair
 # No pin swaps: a swap on the routed database crashed repair in the
 # global router's dirty-net update (signal 11 in addDirtyNet, second
@@ -247,20 +313,20 @@ if { $last_pass } {
   global_connect
   puts "clock pins buffered: $clock_buffers"
 
-  # Repair stops on parasitics that the edits left inconsistent (EST-0104),
-  # so the new nets are estimated and the extracted ones read again.
-  estimate_parasitics -placement
-  read_spef -corner slow $build_dir/${eco_out}_before_slow.spef
-  read_spef -corner fast $build_dir/${eco_out}_before_fast.spef
 }
+
+# Repair stops on parasitics that the edits left inconsistent (EST-0104):
+# fill and decap came out after extraction, and the last passes add nets.
+# The new nets are estimated and the extracted ones read again.
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/${eco_out}_before_slow.spef
+read_spef -corner fast $build_dir/${eco_out}_before_fast.spef
 
 set start [clock seconds]
 repair_design
 if { $touchup } {
-  # Resizing and buffers only, to a smaller margin: few cells change, so
-  # few nets are routed again. A buffer is the only repair for a gate that
-  # has no larger size (nand4_1 into a long net, rebuild-3b).
-  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,buffer" -max_utilization 70
+  puts "touch-up sizing: [size_up_paths 0.1 20] cells"
+  puts [format "  setup WNS slow %.3f" [sta::worst_slack -corner slow -max]]
 } else {
   repair_timing -setup -setup_margin 0.2 -max_utilization 70 -skip_buffer_removal -skip_pin_swap
 }
