@@ -933,6 +933,45 @@ module gregale_tb;
     settle_stream();
   endtask
 
+  // A quiet pixel and its busy word-mate in each map bank in turn. The
+  // quiet pixel fires once, and 24,400 ticks later the mate starts firing
+  // in every ev_clk cycle for 6,000 ticks. The quiet entry enters the clear
+  // window early in that burst and is visited within it, while the mate
+  // reads its word at nearly every edge. Each mate event after the first
+  // sees its own last entry one tick old, so it is an afterpulse only if
+  // no clear met its read. That is seen only with the collision model.
+  task automatic run_scrub_clear();
+    localparam int LEAD = 24400;
+    localparam int BURST = 6000;
+    int bank;
+    int row;
+    int column;
+    start_up();
+    configure();
+    drain();
+
+    for (int tick = 0; tick < 8 * BURST + LEAD; tick++) begin
+      @(posedge drive_ev_clk);
+      if (tick % BURST == 0 && tick < 8 * BURST) begin
+        bank = tick / BURST;
+        column = 0;
+      end else if (tick >= LEAD) begin
+        bank = (tick - LEAD) / BURST;
+        column = 1;
+      end else begin
+        continue;
+      end
+      row = 17 * (bank / 2) + 4;
+      column += bank % 2 == 1 ? 30 : 8;
+      event_word(row, column, 0);
+    end
+
+    drain();
+    read_counters();
+    drain();
+    settle_stream();
+  endtask
+
   task automatic run_flush();
     longint stop_cycle;
     start_up();
@@ -1417,6 +1456,11 @@ module gregale_tb;
   int faults_found = 0;
   int fault_probes = 0;
 
+  // Read-write collisions in the macro models, from gregale_tb_collisions
+  bit collision_model = 1'b0;
+  int collision_probes = 0;
+  longint collisions = 0;
+
   task automatic plant(input int kind, input int bank, input int address, input int bit_index, input logic value);
     fault_kind = kind;
     fault_bank = bank;
@@ -1504,6 +1548,7 @@ module gregale_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     shadow = $test$plusargs("shadow");
+    collision_model = $test$plusargs("collisions");
     reset_all();
 
     case (test_name)
@@ -1513,6 +1558,7 @@ module gregale_tb;
       "mbist_fault": watchdog_ns = 2.0e6;
       "reset": watchdog_ns = 1.0e6;
       "flush": watchdog_ns = 1.2e7;
+      "scrub_clear": watchdog_ns = 1.5e6;
       default: watchdog_ns = 1.0e6;
     endcase
 
@@ -1535,6 +1581,7 @@ module gregale_tb;
       "time": run_vectors("time", 1'b0);
       "random": run_vectors("random", 1'b0);
       "scrub": run_vectors("scrub", 1'b0);
+      "scrub_clear": run_scrub_clear();
       "saturate": run_saturate();
       "flush": run_flush();
       "reset": run_reset();
@@ -1548,6 +1595,11 @@ module gregale_tb;
     if (!vector_mode) $display("classes seen: %0d signal, %0d afterpulse, %0d crosstalk", classes_seen[0], classes_seen[1], classes_seen[2]);
     if (test_name == "mbist") $display("MBIST answers: %0d aborted, %0d completed under resets, %0d requests never seen", mbist_aborts, mbist_passes, mbist_untouched);
     if (test_name == "mbist_fault") $display("MBIST faults: %0d of 8 reported in their own macro alone", faults_found);
+    if (collision_model) begin
+      $display("map words read and written at one edge: %0d", collisions);
+      if (collision_probes != 8) fail($sformatf("%0d of 8 macro models hold a collision probe (gregale_tb_collisions, bound in by the collision bench)", collision_probes));
+      else if (collisions == 0) fail("no map word was read and written at one edge, so the collision model was never used");
+    end
     $display("%s: %0d output words, %0d gaps holding %0d lost words, %0.0f ns simulated", test_name, out_count, gaps, lost_words, $realtime);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
