@@ -174,3 +174,92 @@ reroute lengthened; fanout on the same 11 buffers, which drive 9 or 10 of
 a macro's mask pins (``B_BM``) and which repair did not split under its
 fanout bound; and Metal5 density, 24.98% against 25% in the window
 (800, 800) to (1600, 1600) um. Each is a row of ``signoff/pending``.
+
+Touch-up rounds and the fanout split
+------------------------------------
+
+The third pass's misses had two causes in the ECO itself. Repair's fanout
+bound does not split the nets into the macros' mask pins, so
+``split_fanout`` (``flow/setup.tcl``) now does it by hand after repair at
+placement and routing and in the last passes: a net over 8 keeps its
+nearest sinks and hands the farthest to a buffer of the driver's size,
+placed at their centre. At placement it splits the same 11 nets. And the
+pass marked every net of an instance for rerouting when only one of its
+pins changed net, so a split on a macro's mask pins sent all 2,012 nets
+of the macros back to the router. Only the changed pins' nets go now (118
+on the same database).
+
+Repair also judges the nets that it changes on placement estimates, which
+fall short of the routed nets here. A first touch-up round on
+``rebuild-3b``'s third pass, with repair's resizing and pin swaps, saw
+setup at slow go from -0.128 to +0.103 ns and measured -0.067 ns after
+routing. A second round crashed inside repair (signal 11 in the global
+router's dirty-net callback, once on a pin swap and once on a resize), so
+a round now sizes cells itself (``size_up_paths`` in ``flow/eco.tcl``):
+on each endpoint's worst path within 0.1 ns it swaps up the driver with
+the slowest output edge, on the extracted parasitics. On the same
+database four cells took setup to +0.119 ns, and after routing 37 nets
+it measured +0.103 ns. The flow runs up to three rounds after the third
+pass (``5_eco4`` to ``5_eco6``), and a round whose figures are all met
+writes its input unchanged. The passes no longer swap pins either.
+
+Metal5 fill takes a second pass of small squares (1.2 um at 1.7 um),
+which on ``rebuild-3b``'s layout raises the worst 800 um window from
+24.98% to 28.46% and the die's Metal5 density from 46.0% to 47.6%.
+
+The two rounds on ``rebuild-3b``'s layout went on to the final stage, the
+GDS and fill of commit aa8f6d4 and a whole sign-off (run ``rebuild-3c``,
+sign-off ``signoff-4``, excerpt in ``signoff-4.txt``). Setup at slow was
++0.103 ns, hold +0.048 ns at fast, fanout within 8, DRC clean with the
+Metal5 window passing, IR 0.828%, and every other check passed. Its
+verdict was SIGNOFF FAIL only because the pending list of that commit
+still held the rows for setup, fanout and Metal5, under which nothing
+failed; they are gone since commit 44409dd. Routing's top layer stayed
+open as a 'tool:' row and the record open against ``signoff-1``.
+
+Run rebuild-5
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone. The clone was
+made at commit 0828c80, taken forward to f4bff72 during the routing stage,
+and the make stopped at the first ECO pass (EST-0104: the pass now took
+fill and decap out after reading the extracted parasitics). After the fix
+(aa8f6d4) the make went on from the routed database, whose inputs that fix
+did not touch, and ran without a stop to the verdict. The pending list and
+the bench were taken forward (44409dd) before the sign-off step began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at slow (ns)
+     - Notes
+   * - placement
+     - -0.336
+     - utilisation 45.2%; 11 fanout splits
+   * - clock trees, after repair
+     - +0.091
+     - test-mode hold +0.039 ns at slow
+   * - global route, after repair
+     - +0.066
+     - 710 overflows; decap 237% of the standard-cell area before ECO
+   * - ECO pass 1, extracted
+     - -1.007, then -0.367
+     - 1,238 nets routed again; two antenna rounds
+   * - ECO pass 2, extracted
+     - -0.367, then -0.005
+     - 361 nets routed again
+   * - ECO pass 3, extracted
+     - -0.005, then +0.127
+     - 4 fanout splits, 13 clock pins buffered, 253 nets routed again
+   * - touch-up round 1
+     - +0.127, then +0.088
+     - shift-mode hold -0.043 ns repaired; 99 nets routed again
+   * - touch-up round 2
+     - +0.088, then +0.130
+     - 1 fanout split, 1 cell sized, 8 nets routed again
+   * - touch-up round 3
+     - +0.130
+     - all met, written unchanged
+
+Hold at fast was +0.062 ns after the last round, in shift mode as well.

@@ -159,3 +159,23 @@ number of iterations. A dash means the stage did not produce that figure.
      - M5Fil.h in one window
      - 682,485
      - ``closure.rst``, ``signoff-3.txt``
+   * - rebuild-4
+     - 38486fe (clean clone, ``make signoff``)
+     - stopped by hand during routing, when the touch-up rounds were added
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rebuild-3c / signoff-4
+     - rebuild-3b's third pass, two touch-up rounds (the second as in aa8f6d4), final stage and GDS of aa8f6d4
+     - final GDS, whole sign-off; own checks not run
+     - +0.103 (sign-off)
+     - 0
+     - met in every mode (+0.048 at fast)
+     - -
+     - none
+     - 682,755
+     - ``closure.rst``, ``signoff-4.txt``
