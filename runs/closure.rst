@@ -263,3 +263,26 @@ the bench were taken forward (44409dd) before the sign-off step began.
      - all met, written unchanged
 
 Hold at fast was +0.062 ns after the last round, in shift mode as well.
+
+The sign-off step (``signoff-5``, excerpt in ``signoff-5.txt``) passed
+setup (+0.130 ns at slow), hold (+0.062 ns at fast) and every other
+timing item, fanout, LVS, IR (0.821%) and every function check. It failed
+slew on four macro pins, the BIST address bit 2 of banks 2 and 3, at
+0.972 ns against the pins' 0.595 ns at slow. The net is one buf_4 into
+0.41 pF of wire, as extracted after every ECO pass from the first on:
+
+.. code-block:: text
+
+   Driver pins
+    fanout7354/X output (sg13g2_buf_4) (1712, 754)
+   Load pins
+    u_core.g_bank[2].u_bank.u_sram/A_BIST_ADDR[2] ... (1600, 750)
+    u_core.g_bank[3].u_bank.u_sram/A_BIST_ADDR[2] ... (1741, 699)
+    wire7970/A input (sg13g2_buf_8) (1125, 754)
+
+The passes' repair did not take it, and the touch-up rounds judge no
+slew. The slew row is now in ``signoff/pending`` (a run of ``--only
+electrical`` against it reads OPEN). The next step is to make the
+touch-up check count slew and capacitance misses and to split or buffer
+such nets in the round. DRC, goals, record and the own checks had not
+finished when this record was written.
