@@ -284,5 +284,6 @@ The passes' repair did not take it, and the touch-up rounds judge no
 slew. The slew row is now in ``signoff/pending`` (a run of ``--only
 electrical`` against it reads OPEN). The next step is to make the
 touch-up check count slew and capacitance misses and to split or buffer
-such nets in the round. DRC, goals, record and the own checks had not
-finished when this record was written.
+such nets in the round. DRC found no marker, goals passed, the record
+was written, and the own checks all passed. The verdict was SIGNOFF FAIL
+(27 passed; electrical failed; routing open on its 'tool:' row).

@@ -181,11 +181,11 @@ number of iterations. A dash means the stage did not produce that figure.
      - ``closure.rst``, ``signoff-4.txt``
    * - rebuild-5 / signoff-5
      - clean clone; stage inputs of aa8f6d4, restarted once from the routed database (``closure.rst``)
-     - final GDS, whole sign-off (DRC, goals, record and the own checks still running when recorded)
+     - final GDS, whole sign-off, own checks
      - +0.130 (sign-off)
      - 0
      - met in every mode (+0.062 at fast)
      - 710, resolved by detailed routing
-     - not finished
+     - none
      - -
      - ``closure.rst``, ``signoff-5.txt``

@@ -22,16 +22,16 @@ the keep-out in the south-west corner dark.
 **The chip is not signed off.** `make signoff SIGNOFF_FLAGS=--record` ran
 in a clean clone to the routed, filled and merged GDS, the whole
 `signoff run` in `func`, `shift` and `mbist` at every corner (run
-`signoff-5`, excerpt in `runs/signoff-5.txt`, of the checks finished
-when this was written), and then the project's own checks (run
-`rebuild-5`), which had not yet run. The clone was taken
+`signoff-5`, excerpt in `runs/signoff-5.txt`) and the project's own
+checks, which all pass (run `rebuild-5`). The clone was taken
 forward from commit 0828c80 to aa8f6d4 while the flow ran, and the make
 was restarted once, from the routed database, after the first ECO pass
 stopped on a flow error (EST-0104). Every stage's input files were those
 of commit aa8f6d4, and the sign-off step judged the pending list and bench
-of commit 44409dd. `runs/closure.rst` gives the details. Sign-off's verdict will be SIGNOFF FAIL, since the electrical check
-failed on a slew row that was not yet pending (first item below); every
-other check that has finished passed or is a pending row. The RTL is frozen at commit c0993ee (`doc/spec.rst`, RTL
+of commit 44409dd. `runs/closure.rst` gives the details. Sign-off gave SIGNOFF FAIL with 27 checks passed: the electrical check
+failed on slew, which was not yet pending (first item below), and
+routing's top layer stayed open on its 'tool:' row. The run's `--record`
+wrote `runs/signoff.csv`. The RTL is frozen at commit c0993ee (`doc/spec.rst`, RTL
 freeze). The die is 2,760 x 2,760 um = 7,617,600 um2, set by the pad
 ring (53% utilisation would give 2,568 um).
 
@@ -40,8 +40,7 @@ every corner (the misses of `signoff-3`), fanout within 8, clock slew,
 IR, LVS (23 of 23), antenna, power, lock, design, size, structure,
 equiv, rtl, crossings, bench (16 of 16), coverage, mutants, gatesim (22
 of 22), placement, macros, grid, parasitics, corners, constrained,
-exceptions and sdc. DRC, the longest check, and the goals and record
-checks after it, had not finished when this README was written; on run `signoff-4`'s layout, with the same fill, it found no marker.
+exceptions, sdc, DRC (no marker, Metal5 density included) and goals.
 
 What changed since run `signoff-3` is in `runs/closure.rst`: nets over
 the fanout of 8 are split by hand, the ECO reroutes only the nets whose
@@ -109,7 +108,7 @@ figures are from sign-off's `bench` check on the RTL.
 | IR drop | 1.6% at the workload's power, slow corner | 0.821% (8.87 mV at 1.08 V) | signoff-5 | met |
 | Electrical | Liberty's limits, fanout 8 | fanout and capacitance met; slew 0.972 ns against 0.595 ns on 4 macro pins | signoff-5 | open |
 | Clock slew | 150 ps at typical | passed; 94 ps worst in signoff-4 | signoff-5, signoff-4 | met |
-| DRC, LVS | no error, no waiver | DRC not finished when this was written (no marker in signoff-4); LVS clean | signoff-5, signoff-4 | LVS met; DRC open |
+| DRC, LVS | no error, no waiver | no marker; LVS clean | signoff-5 | met |
 | GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, rebuild-3 | met |
 
 ## Layout of the repository
