@@ -6,10 +6,10 @@
 # on the one before, since each pass's rerouting lengthens some nets that
 # it did not judge. The third pass and the rounds (ECO_LAST) also take the
 # misses of the first whole sign-offs. A touch-up round (ECO_TOUCHUP)
-# writes its input unchanged when timing, shift-mode hold, fanout and
-# clock slew are already met, and otherwise repairs setup by resizing,
-# pin swaps and buffers alone, so that it reroutes few nets. The final
-# stage reads the last round's.
+# writes its input unchanged when timing, shift-mode hold, fanout, clock
+# slew and the slew and capacitance limits are already met, and otherwise
+# sizes up cells on the extracted parasitics and repairs hold, so that it
+# reroutes few nets. The final stage reads the last round's.
 #
 # Repair judges the nets that it changes on placement estimates, which
 # fall short of the routed nets here: on run rebuild-3b's third pass a
@@ -100,6 +100,29 @@ proc extract_corners { database tag } {
   read_spef -corner fast ${prefix}_fast.spef
 }
 
+# Slew and capacitance misses
+# Pins over their max slew or capacitance, as STA's check report lists
+# them (Liberty's limits, such as the macros' 0.595 ns at slow on their
+# BIST pins, and the flow's 0.75 ns bound). The count is checked against
+# STA's own, so an unread report is an error, not a pass.
+proc electrical_violators { } {
+  set report $::report_dir/${::eco_out}_electrical_check.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if { [regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin] && $pin ni $pins } {
+      lappend pins $pin
+    }
+  }
+  close $file
+  set count [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  if { $count > 0 && [llength $pins] == 0 } {
+    error "electrical check: STA counts $count misses and $report lists none"
+  }
+  return $pins
+}
+
 proc slack_summary { title } {
   set lines [list $title]
   foreach corner {slow fast} {
@@ -136,10 +159,12 @@ if { $touchup } {
     hold [expr { min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) }] \
     shift_hold $shift_hold \
     fanout_over [fanout_over 8] \
-    clock_pins_over [llength [clock_pins_over 0.17]]]
+    clock_pins_over [llength [clock_pins_over 0.17]] \
+    electrical_over [llength [electrical_violators]]]
   puts "touch-up: $figures"
   if { [dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 && [dict get $figures shift_hold] >= 0 &&
-       [dict get $figures fanout_over] == 0 && [dict get $figures clock_pins_over] == 0 } {
+       [dict get $figures fanout_over] == 0 && [dict get $figures clock_pins_over] == 0 &&
+       [dict get $figures electrical_over] == 0 } {
     puts "touch-up: all met, the input goes out unchanged"
     write_stage $eco_out
     foreach corner {slow fast} {
@@ -249,6 +274,55 @@ proc size_up_paths { margin steps } {
   return $sized
 }
 
+# Drivers of the slew and capacitance misses
+# Each pin over its limit has its net's driver swapped up a size, step by
+# step on the extracted parasitics, while misses remain. Run rebuild-5's
+# miss was one buf_4 into 0.41 pF of wire beside two macro BIST pins,
+# which repair_design, judging its own estimates, left at 0.972 ns against
+# the pins' 0.595 ns at slow. Drivers that are macros, pads, held or at
+# their largest size are listed and left.
+proc size_up_drivers { steps } {
+  set sized 0
+  for { set step 0 } { $step < $steps } { incr step } {
+    set pins [electrical_violators]
+    set done {}
+    set left {}
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        set pin [get_ports -quiet $name]
+      }
+      set driver ""
+      if { $pin ne "" && ![catch { sta::sta_to_db_pin $pin } iterm] && $iterm ne "" && $iterm != "NULL" } {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isDoNotTouch] } {
+          foreach one [$net getITerms] {
+            if { [$one isOutputSignal] } {
+              set driver [$one getInst]
+            }
+          }
+        }
+      }
+      if { $driver eq "" || [$driver isDoNotTouch] || [string match sg13g2_IOPad* [[$driver getMaster] getName]] ||
+           [larger_master [$driver getMaster]] eq "" } {
+        lappend left $name
+        continue
+      }
+      if { [$driver getName] ni $done } {
+        $driver swapMaster [larger_master [$driver getMaster]]
+        lappend done [$driver getName]
+      }
+    }
+    incr sized [llength $done]
+    puts [format "  step %d: %d pins over a slew or capacitance limit, %d drivers sized, left: %s" $step \
+      [llength $pins] [llength $done] $left]
+    if { [llength $done] == 0 } {
+      break
+    }
+  }
+  return $sized
+}
+
 # Timing repair
 # No pin swaps: a swap on the routed database crashed repair in the
 # global router's dirty-net update (signal 11 in addDirtyNet, second
@@ -325,6 +399,7 @@ read_spef -corner fast $build_dir/${eco_out}_before_fast.spef
 set start [clock seconds]
 repair_design
 if { $touchup } {
+  puts "touch-up slew and capacitance sizing: [size_up_drivers 3] cells"
   puts "touch-up sizing: [size_up_paths 0.1 20] cells"
   puts [format "  setup WNS slow %.3f" [sta::worst_slack -corner slow -max]]
 } else {
@@ -339,6 +414,10 @@ if { $last_pass } {
   puts [format "  shift-mode hold: WNS slow %.3f fast %.3f" \
     [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
   shift_timing 0
+
+  # Hold repair adds loads too: one net over 8 after a round of run
+  # rebuild-5 waited for the next round.
+  puts "fanout split after repair: [split_fanout 8 eco_fanout_resplit_[string map {5_ {}} $eco_out]] buffers"
 }
 detailed_placement
 set after [instance_states]
