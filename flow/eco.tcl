@@ -102,22 +102,39 @@ proc extract_corners { database tag } {
 
 # Slew and capacitance misses
 # Pins over their max slew or capacitance, as STA's check report lists
-# them (Liberty's limits, such as the macros' 0.595 ns at slow on their
-# BIST pins, and the flow's 0.75 ns bound). The count is checked against
-# STA's own, so an unread report is an error, not a pass.
+# them, against Liberty's limits as sign-off judges them (such as the
+# macros' 0.595 ns at slow on their BIST pins). The flow's tighter slew
+# bound for repair (read_constraints) is lifted for the check, and the
+# output pads' board-side pins are left out, as sign-off leaves them
+# ([[timing.macro_pin]] in the sign-off configuration: the
+# specification's 10 pF board load lies above the pad's Liberty limits).
+# On run rebuild-6's routed database the flow's bound with the board-side
+# pins in gave 911 pins over (no round could ever have found all met),
+# and the check as sign-off makes it gave 6, the 4 macro BIST pins of run
+# signoff-5 among them.
+# STA's count is checked against the report, so an unread report is an
+# error, not a pass.
 proc electrical_violators { } {
   set report $::report_dir/${::eco_out}_electrical_check.rpt
+  set_max_transition 1000 [current_design]
   report_check_types -max_slew -max_capacitance -violators > $report
+  set count [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  set_max_transition $::repair_max_transition [current_design]
   set file [open $report]
   set pins {}
+  set board_pins 0
   foreach line [split [read $file] \n] {
     if { [regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin] && $pin ni $pins } {
+      if { [regexp {^(.*)/pad$} $pin -> inst_name] && [set inst [[ord::get_db_block] findInst $inst_name]] != "NULL" &&
+           [string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
+        incr board_pins
+        continue
+      }
       lappend pins $pin
     }
   }
   close $file
-  set count [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-  if { $count > 0 && [llength $pins] == 0 } {
+  if { $count > 0 && [llength $pins] + $board_pins == 0 } {
     error "electrical check: STA counts $count misses and $report lists none"
   }
   return $pins

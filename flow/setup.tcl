@@ -63,7 +63,8 @@ proc read_constraints { } {
   # weak buffers on long nets: in run signoff-1 the worst setup path lost
   # 3.1 ns in two buf_1 cells at 1.4 and 2.0 ns of slew. Repair holds every
   # net to 0.75 ns here. The bound is the flow's: sign-off keeps Liberty's.
-  set_max_transition 0.75 [current_design]
+  set ::repair_max_transition 0.75
+  set_max_transition $::repair_max_transition [current_design]
 
   # Cells that repair must not use, as in synthesis: the pads, which would
   # otherwise serve as buffers, and the platform's own list.
