@@ -287,3 +287,107 @@ touch-up check count slew and capacitance misses and to split or buffer
 such nets in the round. DRC found no marker, goals passed, the record
 was written, and the own checks all passed. The verdict was SIGNOFF FAIL
 (27 passed; electrical failed; routing open on its 'tool:' row).
+
+Slew in the touch-up rounds
+---------------------------
+
+The touch-up rounds now count pins over a slew or capacitance limit among
+the figures that must be met, and each round swaps up the driver of such
+a pin, a size at a time for up to three steps, on the extracted
+parasitics (``electrical_violators`` and ``size_up_drivers`` in
+``flow/eco.tcl``). The check is made as sign-off makes it: against
+Liberty's limits, with the flow's 0.75 ns repair bound lifted and the
+output pads' board-side pins left out (they are sign-off's
+``[[timing.macro_pin]]`` entries). The last passes also split nets over
+the fanout of 8 after hold repair, as well as before.
+
+A trial on the routed database of run ``rebuild-6`` (``make signoff`` in a
+clean clone of commit 647f269, stopped after routing once the trial had
+its input) ran one touch-up round with the first form of the check, which
+judged every pin by the flow's bound. It counted 911 pins over before
+repair and 174 after, nearly all the output pads' board-side pins (3.75 ns
+against the pad's 1.2 ns at slow under the 10 pF board load), so no round
+could have found all met; the check was changed before any run used it.
+Judged as sign-off judges, the same database had 6 pins over, the 4 macro
+BIST pins of ``signoff-5`` among them (already at routing, before any ECO
+pass). After the trial round, which sized six drivers, none were over,
+and the BIST address pin of bank 3 read 0.244 ns at slow.
+
+The flow's fanout count in the rounds (``fanout_over``) takes antenna
+diodes for loads, which sign-off sets aside. In run ``rebuild-7`` the
+first round's antenna repair put a diode on a net of eight gate inputs,
+and the second round split that net once more (a buf_8 for the diode and
+one gate), where sign-off would have passed it. The extra split is
+harmless but not needed; the count is not changed in the committed flow,
+whose runs are those below.
+
+Run rebuild-7
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+b4e9daa. During the first ECO pass the clone was taken forward to 5e1edf4,
+which changes only the touch-up rounds' slew check (no stage had yet read
+it; the running pass had read its script at its start). The make then ran
+without a stop from synthesis to the verdict. Each stage's figures
+repeat run ``rebuild-5``'s to the picosecond up to the third pass, since
+the flow's thread counts are pinned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at slow (ns)
+     - Notes
+   * - placement
+     - -0.336
+     - utilisation 45.2%; 11 fanout splits
+   * - clock trees, after repair
+     - +0.091
+     - test-mode hold +0.039 ns at slow, +0.030 at fast
+   * - global route, after repair
+     - +0.066
+     - 710 overflows at the first global route and 809 (713 on Metal5) at the last; decap 237% of the standard-cell area before ECO
+   * - ECO pass 1, extracted
+     - -1.007, then -0.367
+     - 1,238 nets routed again; two antenna rounds
+   * - ECO pass 2, extracted
+     - -0.367, then -0.005
+     - 361 nets routed again
+   * - ECO pass 3, extracted
+     - -0.005, then +0.127
+     - 4 fanout splits before repair and none after, 13 clock pins buffered, 253 nets routed again
+   * - touch-up round 1
+     - +0.127, then +0.086
+     - 4 pins over their slew limit (the BIST address bit 2 of banks 2 and 3): their buf_4 swapped for a buf_8, and none over after; 4 fanout splits; shift-mode hold -0.043 ns repaired; 106 nets routed again
+   * - touch-up round 2
+     - +0.086, then +0.120
+     - 1 fanout split (the diode above), 1 cell sized, 8 nets routed again
+   * - touch-up round 3
+     - +0.120
+     - all met (hold +0.062 ns at fast, no pin over a slew or capacitance limit), written unchanged
+
+Hold at fast was +0.062 ns after the last round, in shift mode as well.
+The make took 281 minutes from synthesis to the verdict.
+
+The sign-off step (``signoff-6``, excerpt in ``signoff-6.txt``) read the
+pending list of commit 5e1edf4, which still held the slew row of
+``signoff-5``. Every item of the layout passed but routing's top layer
+('tool:'): setup +0.120 ns at slow and hold +0.062 ns at fast in every
+mode, slew, capacitance and fanout, clock slew (99 ps worst at typical),
+IR 0.821%, power 122.2 mW, LVS, and DRC with no marker (90 minutes). The
+one failed item was the pending list's own, a row under which nothing
+failed any more, so the verdict was SIGNOFF FAIL (27 passed; electrical
+failed on that item alone; routing open). The row came out in commit
+465795d, after the sign-off step had begun. Every own check passed and the
+record was written.
+
+Run rebuild-8
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+5e1edf4, so that every flow stage comes from one commit. Its pending list
+was taken forward to d3f861e before the sign-off step began (the step
+reads the list at its start); no flow stage reads that file. Each ECO
+stage's extracted figures equal run ``rebuild-7``'s to the picosecond
+(+0.120 ns at slow after the last round, which found all met). Its
+sign-off had not finished when this record was written.

@@ -189,3 +189,33 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - -
      - ``closure.rst``, ``signoff-5.txt``
+   * - rebuild-6
+     - 647f269 (clean clone, ``make signoff``)
+     - stopped by hand after routing; its routed database served the trial of the touch-up round's slew check (``closure.rst``)
+     - +0.066 (global route, estimated)
+     - 0
+     - -
+     - 809
+     - -
+     - -
+     - ``closure.rst``
+   * - rebuild-7 / signoff-6
+     - clean clone of b4e9daa, taken forward to 5e1edf4 during the first ECO pass (``closure.rst``)
+     - final GDS, whole sign-off, own checks
+     - +0.120 (sign-off)
+     - 0
+     - met in every mode (+0.062 at fast)
+     - 710 first, 809 last; resolved by detailed routing
+     - none
+     - 682,942
+     - ``closure.rst``, ``signoff-6.txt``
+   * - rebuild-8
+     - clean clone of 5e1edf4; pending list of d3f861e for the sign-off step
+     - final GDS; sign-off running when recorded
+     - +0.120 (touch-up round 3, extracted)
+     - 0
+     - +0.062 (touch-up round 3, extracted)
+     - 710 first, 809 last
+     - -
+     - -
+     - ``closure.rst``

@@ -11,7 +11,7 @@ level, `gregale`, on IHP SG13G2 at 115 MHz: eight two-port 512 x 32 SRAMs,
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of run `rebuild-5` (`runs/routed.png`,
+The picture is the final layout of run `rebuild-7` (`runs/routed.png`,
 made by `scripts/layout_picture.py`): the top level's routing on Metal2
 (blue), Metal3 (green), Metal4 (yellow) and Metal5 (red) and the grid's
 TopMetal1 and TopMetal2 straps (grey), with the eight macros, the pads and
@@ -19,53 +19,61 @@ the keep-out in the south-west corner dark.
 
 ## Status
 
-**The chip is not signed off.** `make signoff SIGNOFF_FLAGS=--record` ran
-in a clean clone to the routed, filled and merged GDS, the whole
-`signoff run` in `func`, `shift` and `mbist` at every corner (run
-`signoff-5`, excerpt in `runs/signoff-5.txt`) and the project's own
-checks, which all pass (run `rebuild-5`). The clone was taken
-forward from commit 0828c80 to aa8f6d4 while the flow ran, and the make
-was restarted once, from the routed database, after the first ECO pass
-stopped on a flow error (EST-0104). Every stage's input files were those
-of commit aa8f6d4, and the sign-off step judged the pending list and bench
-of commit 44409dd. `runs/closure.rst` gives the details. Sign-off gave SIGNOFF FAIL with 27 checks passed: the electrical check
-failed on slew, which was not yet pending (first item below), and
-routing's top layer stayed open on its 'tool:' row. The run's `--record`
-wrote `runs/signoff.csv`. The RTL is frozen at commit c0993ee (`doc/spec.rst`, RTL
-freeze). The die is 2,760 x 2,760 um = 7,617,600 um2, set by the pad
-ring (53% utilisation would give 2,568 um).
+**The chip is not signed off.** The one item left open is routing's top
+layer, a 'tool:' row of `signoff/pending` (first item below); only
+SIGNOFF PASS is signed off.
 
-Closed by sign-off in run `signoff-5`: setup and hold in every mode at
-every corner (the misses of `signoff-3`), fanout within 8, clock slew,
-IR, LVS (23 of 23), antenna, power, lock, design, size, structure,
-equiv, rtl, crossings, bench (16 of 16), coverage, mutants, gatesim (22
-of 22), placement, macros, grid, parasitics, corners, constrained,
-exceptions, sdc, DRC (no marker, Metal5 density included) and goals.
+`make signoff SIGNOFF_FLAGS=--record` ran in a clean clone without a
+stop from synthesis to the routed, filled and merged GDS, the whole
+`signoff run` in `func`, `shift` and `mbist` at every corner, and the
+project's own checks (run `rebuild-7`, sign-off `signoff-6`, excerpt in
+`runs/signoff-6.txt`). The clone was made at commit b4e9daa and taken
+forward to 5e1edf4 during the first ECO pass, a change to the touch-up
+rounds' slew check that no stage had yet read (`runs/closure.rst`).
+Sign-off gave SIGNOFF FAIL with 27 checks passed, and its one failed
+item was the pending list's own: the slew row of commit 5e1edf4, under
+which nothing failed any more, since the first touch-up round had sized
+the driver behind it (the row came out in commit 465795d, after the
+sign-off step had read the list). Every other item passed but routing's
+top layer, which stayed open on its 'tool:' row. A run of
+`signoff run --only electrical` on the same layout against the list of
+commit d3f861e passes (28 of 28 items; verdict PARTIAL, as for any
+`--only` run). The run's `--record` wrote `runs/signoff.csv`, and every
+own check passed.
 
-What changed since run `signoff-3` is in `runs/closure.rst`: nets over
-the fanout of 8 are split by hand, the ECO reroutes only the nets whose
-pins changed, up to three touch-up rounds after the third pass size cells
-on the extracted parasitics until every figure is met, and Metal5 fill
-has a second pass. Run `rebuild-3c` (sign-off `signoff-4`) judged the
-same fixes on `rebuild-3b`'s layout first.
+A second `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of
+commit 5e1edf4 whose pending list was taken forward to d3f861e before its
+sign-off step (run `rebuild-8`), repeated `rebuild-7`'s flow figures to
+the picosecond; its sign-off had not finished when this was written.
+
+Closed by sign-off in run `signoff-6`: setup and hold in every mode at
+every corner, slew, capacitance and fanout (the miss of `signoff-5`),
+clock slew, IR, LVS (23 of 23), antenna, power, lock, design, size,
+structure, equiv, rtl, crossings, bench (16 of 16), coverage, mutants,
+gatesim (22 of 22), placement, macros, grid, parasitics, corners,
+constrained, exceptions, sdc, DRC (no marker) and goals.
+
+The RTL is frozen at commit c0993ee (`doc/spec.rst`, RTL freeze). The die
+is 2,760 x 2,760 um = 7,617,600 um2, set by the pad ring (53% utilisation
+would give 2,568 um).
+
+What changed since run `signoff-5` is in `runs/closure.rst`: the touch-up
+rounds after the third ECO pass now judge slew and capacitance as
+sign-off does (Liberty's limits, the output pads' board-side pins set
+aside) and swap up the drivers of pins over a limit, and the last passes
+split fanout after hold repair as well as before. The first round sized
+the one buf_4 behind `signoff-5`'s four slow macro BIST pins.
 
 Open:
 
-* Slew on 4 macro pins: the BIST address bit 2 of banks 2 and 3 reaches
-  0.972 ns at slow against the macro pin's 0.595 ns (0.551 against 0.476
-  at typical). One buf_4 drives 0.41 pF of wire from the first ECO pass
-  on; the passes' repair left it, and the touch-up rounds do not judge
-  slew. It is the one check that failed in `signoff-5` outside the
-  pending list. It now has a row in `signoff/pending`, and a run of
-  `signoff run --only electrical` against that list reads OPEN. Run
-  `signoff-4`, on another routing, passed slew.
 * Routing top layer: sign-off counts the 75 signal ports' pins on their
   bond pads (TopMetal2) as signals above Metal5. This row of
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
-  runs `signoff-4` and `signoff-5`, unchanged.
-* Global routing ends with about 700 overflows, nearly all on Metal5 over
-  the macros' grid vias, which detailed routing resolves (no marker).
+  every sign-off run, `signoff-6` among them, unchanged.
+* Global routing ends with 809 overflows (713 on Metal5, over the
+  macros' grid vias; 710 at the first global route), which detailed
+  routing resolves (no marker). Detailed routing starts with them.
 * The scrub's worst-case bound for a fixed-rate input is not proved. The
   RTL withholds pops only at idle slots, the Murphi model checks a
   different rule that failed the fetch bench, and the bench shows no
@@ -80,20 +88,21 @@ Open:
   collision bench kills (27, 93, 103, 109) need its model of a read-write
   collision (the read returns the inverted old word); the design's own
   bench with the kit's model does not catch them.
-* The touch-up rounds split fanout before repair, so a hold buffer of a
-  round can leave a net over 8 for the next round (one in `rebuild-5`,
-  split in the round after).
+* The flow's fanout count in the touch-up rounds takes antenna diodes for
+  loads, which sign-off sets aside, so a round can split a net that
+  sign-off would pass (one in `rebuild-7`).
 
 ## Targets and measured results
 
-Figures are sign-off's, from run `signoff-5` on the layout of run
-`rebuild-5` (commit aa8f6d4), unless the row names another run. Bench
-figures are from sign-off's `bench` check on the RTL.
+Figures are sign-off's, from run `signoff-6` on the layout of run
+`rebuild-7` (every stage after the first ECO pass from commit 5e1edf4),
+unless the row names another run. Bench figures are from sign-off's
+`bench` check on the RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.130 ns at slow in `func`; met in every mode at every corner | signoff-5 | met |
-| Hold | met at every corner | +0.062 (fast) ns worst; met in every mode at every corner | signoff-5 | met |
+| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.120 ns at slow in `func`; met in every mode at every corner | signoff-6 | met |
+| Hold | met at every corner | +0.062 (fast) ns worst; met in every mode at every corner | signoff-6 | met |
 | Throughput | 1 event per core cycle (at least 0.9995) | 1.000 output words per core cycle | bench `test=saturate` | met on RTL |
 | Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload` | met on RTL; the final netlist passes the same run (gatesim) |
 | Latency | at most 12 core cycles | 10 cycles for every word | `make own-latency`, rebuild-3 | met |
@@ -104,11 +113,11 @@ figures are from sign-off's `bench` check on the RTL.
 | Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5; pads' port pins on TopMetal2 | own layout check, signoff-2 | met by the own check; sign-off row 'tool:' |
 | Spare cells | every cell within 200 um | 170.9 um worst | own layout check, rebuild-3 | met |
 | Decap | at least 5% of cell area | 1,032,265 um2, 60.2% of the standard-cell area | own layout check, rebuild-3 | met |
-| Power | - | 122.3 mW at the workload, slow corner | signoff-4 | - |
-| IR drop | 1.6% at the workload's power, slow corner | 0.821% (8.87 mV at 1.08 V) | signoff-5 | met |
-| Electrical | Liberty's limits, fanout 8 | fanout and capacitance met; slew 0.972 ns against 0.595 ns on 4 macro pins | signoff-5 | open |
-| Clock slew | 150 ps at typical | passed; 94 ps worst in signoff-4 | signoff-5, signoff-4 | met |
-| DRC, LVS | no error, no waiver | no marker; LVS clean | signoff-5 | met |
+| Power | - | 122.2 mW at the workload, slow corner | signoff-6 | - |
+| IR drop | 1.6% at the workload's power, slow corner | 0.821% (8.87 mV at 1.08 V) | signoff-6 | met |
+| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-6 | met |
+| Clock slew | 150 ps at typical | 99 ps worst | signoff-6 | met |
+| DRC, LVS | no error, no waiver | no marker; LVS clean | signoff-6 | met |
 | GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, rebuild-3 | met |
 
 ## Layout of the repository
@@ -148,8 +157,8 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `make ci` (through `.ci/run`, about 16 minutes) passed in a fresh clone of
-commit 9c85f98 with an empty `HOME`; later commits change documents and
-the pending list only.
+commit 5e1edf4 with an empty `HOME` (948 s); later commits change
+documents, run records and the pending list only.
 
 `build/` is a scratch folder. Long runs are kept outside the checkout by
 making it a link to a folder under `/var/cache`.
