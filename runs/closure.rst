@@ -389,5 +389,12 @@ Run rebuild-8
 was taken forward to d3f861e before the sign-off step began (the step
 reads the list at its start); no flow stage reads that file. Each ECO
 stage's extracted figures equal run ``rebuild-7``'s to the picosecond
-(+0.120 ns at slow after the last round, which found all met). Its
-sign-off had not finished when this record was written.
+(+0.120 ns at slow after the last round, which found all met). The make
+took 278 minutes and exited 0.
+
+Its sign-off step (``signoff-7``, excerpt in ``signoff-7.txt``) gave
+SIGNOFF OPEN: 28 checks passed, with the same figures as ``signoff-6``
+(setup +0.120 ns at slow, hold +0.062 ns at fast, clock slew 99 ps, IR
+0.821%, power 122.2 mW, DRC with no marker in 93 minutes, LVS), and the
+one open item is routing's top layer on its 'tool:' row. Every own check
+passed, and the record it wrote equals ``rebuild-7``'s.

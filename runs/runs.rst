@@ -209,13 +209,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - 682,942
      - ``closure.rst``, ``signoff-6.txt``
-   * - rebuild-8
+   * - rebuild-8 / signoff-7
      - clean clone of 5e1edf4; pending list of d3f861e for the sign-off step
-     - final GDS; sign-off running when recorded
-     - +0.120 (touch-up round 3, extracted)
+     - final GDS, whole sign-off (SIGNOFF OPEN), own checks
+     - +0.120 (sign-off)
      - 0
-     - +0.062 (touch-up round 3, extracted)
-     - 710 first, 809 last
-     - -
-     - -
-     - ``closure.rst``
+     - met in every mode (+0.062 at fast)
+     - 710 first, 809 last; resolved by detailed routing
+     - none
+     - 682,942
+     - ``closure.rst``, ``signoff-7.txt``

@@ -23,30 +23,25 @@ the keep-out in the south-west corner dark.
 layer, a 'tool:' row of `signoff/pending` (first item below); only
 SIGNOFF PASS is signed off.
 
-`make signoff SIGNOFF_FLAGS=--record` ran in a clean clone without a
-stop from synthesis to the routed, filled and merged GDS, the whole
-`signoff run` in `func`, `shift` and `mbist` at every corner, and the
-project's own checks (run `rebuild-7`, sign-off `signoff-6`, excerpt in
-`runs/signoff-6.txt`). The clone was made at commit b4e9daa and taken
-forward to 5e1edf4 during the first ECO pass, a change to the touch-up
-rounds' slew check that no stage had yet read (`runs/closure.rst`).
-Sign-off gave SIGNOFF FAIL with 27 checks passed, and its one failed
-item was the pending list's own: the slew row of commit 5e1edf4, under
-which nothing failed any more, since the first touch-up round had sized
-the driver behind it (the row came out in commit 465795d, after the
-sign-off step had read the list). Every other item passed but routing's
-top layer, which stayed open on its 'tool:' row. A run of
-`signoff run --only electrical` on the same layout against the list of
-commit d3f861e passes (28 of 28 items; verdict PARTIAL, as for any
-`--only` run). The run's `--record` wrote `runs/signoff.csv`, and every
-own check passed.
+`make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of commit
+5e1edf4 without a stop from synthesis to the routed, filled and merged
+GDS, the whole `signoff run` in `func`, `shift` and `mbist` at every
+corner, and the project's own checks, in 278 minutes (run `rebuild-8`,
+sign-off `signoff-7`, excerpt in `runs/signoff-7.txt`). Its pending list
+was taken forward to commit d3f861e before the sign-off step began (the
+slew row out); no flow stage reads that file. Sign-off gave SIGNOFF OPEN:
+28 checks passed, and the only open item is routing's top layer on its
+'tool:' row. Every own check passed, the make exited 0, and the run's
+`--record` wrote `runs/signoff.csv`.
 
-A second `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of
-commit 5e1edf4 whose pending list was taken forward to d3f861e before its
-sign-off step (run `rebuild-8`), repeated `rebuild-7`'s flow figures to
-the picosecond; its sign-off had not finished when this was written.
+Run `rebuild-7` (sign-off `signoff-6`, excerpt in `runs/signoff-6.txt`)
+ran the same make, from a clean clone of b4e9daa taken forward to 5e1edf4
+during its first ECO pass, to the same layout figures to the picosecond
+and the same record. Its verdict was SIGNOFF FAIL only because its
+sign-off step had read the pending list of 5e1edf4, whose slew row no
+longer failed (`runs/closure.rst`).
 
-Closed by sign-off in run `signoff-6`: setup and hold in every mode at
+Closed by sign-off in runs `signoff-7` and `signoff-6`: setup and hold in every mode at
 every corner, slew, capacitance and fanout (the miss of `signoff-5`),
 clock slew, IR, LVS (23 of 23), antenna, power, lock, design, size,
 structure, equiv, rtl, crossings, bench (16 of 16), coverage, mutants,
@@ -70,7 +65,7 @@ Open:
   bond pads (TopMetal2) as signals above Metal5. This row of
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
-  every sign-off run, `signoff-6` among them, unchanged.
+  every sign-off run, `signoff-6` and `signoff-7` among them, unchanged.
 * Global routing ends with 809 overflows (713 on Metal5, over the
   macros' grid vias; 710 at the first global route), which detailed
   routing resolves (no marker). Detailed routing starts with them.
@@ -94,15 +89,15 @@ Open:
 
 ## Targets and measured results
 
-Figures are sign-off's, from run `signoff-6` on the layout of run
-`rebuild-7` (every stage after the first ECO pass from commit 5e1edf4),
-unless the row names another run. Bench figures are from sign-off's
+Figures are sign-off's, from run `signoff-7` on the layout of run
+`rebuild-8` (commit 5e1edf4), unless the row names another run; run
+`signoff-6` gave the same figures on run `rebuild-7`'s layout. Bench figures are from sign-off's
 `bench` check on the RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.120 ns at slow in `func`; met in every mode at every corner | signoff-6 | met |
-| Hold | met at every corner | +0.062 (fast) ns worst; met in every mode at every corner | signoff-6 | met |
+| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.120 ns at slow in `func`; met in every mode at every corner | signoff-7 | met |
+| Hold | met at every corner | +0.062 (fast) ns worst; met in every mode at every corner | signoff-7 | met |
 | Throughput | 1 event per core cycle (at least 0.9995) | 1.000 output words per core cycle | bench `test=saturate` | met on RTL |
 | Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload` | met on RTL; the final netlist passes the same run (gatesim) |
 | Latency | at most 12 core cycles | 10 cycles for every word | `make own-latency`, rebuild-3 | met |
@@ -113,11 +108,11 @@ unless the row names another run. Bench figures are from sign-off's
 | Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5; pads' port pins on TopMetal2 | own layout check, signoff-2 | met by the own check; sign-off row 'tool:' |
 | Spare cells | every cell within 200 um | 170.9 um worst | own layout check, rebuild-3 | met |
 | Decap | at least 5% of cell area | 1,032,265 um2, 60.2% of the standard-cell area | own layout check, rebuild-3 | met |
-| Power | - | 122.2 mW at the workload, slow corner | signoff-6 | - |
-| IR drop | 1.6% at the workload's power, slow corner | 0.821% (8.87 mV at 1.08 V) | signoff-6 | met |
-| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-6 | met |
-| Clock slew | 150 ps at typical | 99 ps worst | signoff-6 | met |
-| DRC, LVS | no error, no waiver | no marker; LVS clean | signoff-6 | met |
+| Power | - | 122.2 mW at the workload, slow corner | signoff-7 | - |
+| IR drop | 1.6% at the workload's power, slow corner | 0.821% (8.87 mV at 1.08 V) | signoff-7 | met |
+| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-7 | met |
+| Clock slew | 150 ps at typical | 99 ps worst | signoff-7 | met |
+| DRC, LVS | no error, no waiver | no marker; LVS clean | signoff-7 | met |
 | GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, rebuild-3 | met |
 
 ## Layout of the repository
