@@ -105,5 +105,11 @@ min = 0.9995
 figure = "bench_sustained_mevents_per_s"
 min = 100.0
 
+# Outline, fixed at RTL freeze: the pad ring sets a 2,760 um square die,
+# larger than the 2,568 um that 53% core utilisation would give
+[[goal]]
+figure = "die_area_um2"
+max = 7617600
+
 [power]
 corner = "slow_1p08V_125C"     # the IR limit holds at the slow corner
