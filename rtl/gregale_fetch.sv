@@ -358,14 +358,14 @@ module gregale_fetch
   assign pending_left = scrub_pending & ~clear_mask & ~written_on_clear;
 
   // Age check on the words read two edges earlier. The clear window is
-  // 24,576 to 31,743, so age[14:13] = 3 and age[12:10] != 7.
+  // 18,432 to 31,743, so age[14] = 1, age[13:11] != 0 and age[13:10] != 15.
   always_comb begin
     for (int h = 0; h < 16; h++) begin
       logic [15:0] entry;
       logic [14:0] age;
       entry = bank_read_data[h*16 +: 16];
       age = core_time - entry[14:0];
-      aged[h] = entry[15] & age[14] & age[13] & ~(age[12] & age[11] & age[10]);
+      aged[h] = entry[15] & age[14] & (|age[13:11]) & ~(&age[13:10]);
     end
   end
 
