@@ -141,7 +141,7 @@ proc split_fanout { limit prefix } {
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
-      } elseif { [$iterm isInputSignal] } {
+      } elseif { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
         lappend sinks $iterm
       }
     }
@@ -214,7 +214,8 @@ proc fanout_splittable { driver sinks } {
   return 1
 }
 
-# Nets that the split would take, over a fanout bound
+# Nets that the split would take, over a fanout bound. Antenna diodes are
+# no load here, as sign-off's fanout check sets them aside.
 proc fanout_over { limit } {
   set over 0
   foreach net [[ord::get_db_block] getNets] {
@@ -226,7 +227,7 @@ proc fanout_over { limit } {
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
-      } elseif { [$iterm isInputSignal] } {
+      } elseif { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
         lappend sinks $iterm
       }
     }
