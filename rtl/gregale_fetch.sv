@@ -375,8 +375,12 @@ module gregale_fetch
   // Withhold a pop so that the next slot is idle too: after a read that met
   // a write of its word, and for a stuck clear whose bank is busy now. A
   // clear is stuck once an event read has blocked it on a free write port,
-  // since a pixel that fires in every slot could block it forever.
-  assign withhold = scrub_slot & ((scrub_read & read_collision) | (scrub_stuck & |(scrub_pending & pending_busy & ~written_on_clear)));
+  // since a pixel that fires in every slot could block it forever. Only an
+  // empty slot withholds. Configuration words give the scrub slots as well,
+  // but a stream dense with them could withhold faster than idle slots
+  // drain the FIFO, and it would overflow.
+  assign withhold = scrub_slot & (s1_kind == SLOT_NONE) &
+                    ((scrub_read & read_collision) | (scrub_stuck & |(scrub_pending & pending_busy & ~written_on_clear)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
