@@ -193,16 +193,12 @@ before this event's write, so it holds the previous event at the same
 pixel.
 
 The array never sees an entry older than 2^15 ticks, because the scrub
-clears entries aged 24,576 to 31,743 ticks against the core's time base.
+clears entries aged 18,432 to 31,743 ticks against the core's time base.
 Seen from the pins, an entry is therefore empty whenever its true age is
 2^14 ticks or more, or negative, and only then is the modular difference
-used. This holds while at least one slot in 12 is idle, which any load
-that an ``ev_clk`` of 100 MHz can deliver to a 115 MHz core gives (one
-slot in 7.7 is then idle). The fetch unit's bench shows it (no entry
-older than 29,961 ticks at one idle slot in 12); a worst-case proof for a
-fixed-rate input is still open. A full sweep of the map needs 512 idle slots,
-one more for each visit whose read met a write-back, and one more for
-each clear that an event read kept waiting. The
+used. This holds for any stream that an ``ev_clk`` of 100 MHz can deliver
+to a 115 MHz core: one slot in 7.7 is then empty, and no entry lives past
+28,804 ticks (the specification derives the bound, under Scrub). The
 scrub is invisible at the pins.
 
 Window positions are numbered 0 to 8 as below, with the event at (r, c);

@@ -105,19 +105,23 @@ Entries keep 15 bits of timestamp, so an entry left alone for 2^15 ticks
 would look fresh again. The scrub uses slots with no event (idle, write,
 read or discard). It reads one address in all eight banks on port A and
 compares each entry's age with the core's copy of the time base. It clears
-entries aged 24,576 to 31,743 ticks on port B, only at an edge where that
+entries aged 18,432 to 31,743 ticks on port B, only at an edge where that
 bank's port B is free and no port-A read of the same word is sampled. It
 never clears a pixel that an event wrote at or after the scrub's read
 edge, and it drops the whole visit if its read was sampled at the edge
 where that word was written.
 
-A visit that is dropped, or whose clear still waits at the next idle slot,
-withholds the next FIFO pop, so the scrub gets the following slot for the
-same address. The address advances only after a complete visit. Without
-this, a pixel that fires in every event slot would make every visit of its
-word collide with its write-back, and its quiet neighbour in the same word
-would alias after 2^15 ticks. The withheld pops cost at most two slots per
-idle slot and are absorbed by the input FIFO.
+A visit that is dropped, or whose clear still waits at the next empty
+slot, withholds the next FIFO pop, so the scrub gets the following slot
+for the same address. The address advances only after a complete visit.
+Without this, a pixel that fires in every event slot would make every
+visit of its word collide with its write-back, and its quiet neighbour in
+the same word would alias after 2^15 ticks. Only an empty slot (no word
+popped) withholds. Configuration words also give the scrub a slot, but a
+stream that alternates them with events could otherwise withhold a pop in
+every fourth slot while taking only three words, and the input FIFO would
+overflow. So at most one pop is withheld per empty slot, and a withheld
+slot never withholds again.
 
 The window bounds follow from the hazards around them:
 
@@ -126,26 +130,59 @@ The window bounds follow from the hazards around them:
 * The upper bound, 32,767 - 1,024 = 31,743, leaves room for timestamps that
   arrive up to 1,024 ticks out of order, so an entry written by a late
   event never looks old.
-* The lower bound, 24,576, leaves far more than the time base's handshake
-  lag of a few ticks.
-* At the full load of 100 Mevents/s into a 115 MHz core, 13% of the slots
-  are idle, one in 7.7. A sweep of 512 addresses then takes about
-  512 x 7.7 x 8.695 ns = 34 us, or 3,400 ticks, and an entry spends 7,167
-  ticks (72 us) in the window, so it is visited at least twice.
+* The lower bound, 2^14 + 2,048 = 18,432, keeps every entry that an event
+  can still see as live. An event's timestamp is at most 1,024 ticks
+  behind the time base, and the core's copy lags the time base by less
+  than 10 ticks (one round of its handshake), which leaves 1,014 ticks
+  spare.
 
-The scrub needs at least one idle slot in 12. At one in 16 a full sweep
-takes 71.2 us against the 71.7 us that an entry spends in the window, and
-the scrub's own fetch bench saw entries reach an age of 32,134 ticks (past
-31,743, though short of aliasing) once dropped visits used up that margin.
-With ``ev_clk`` faster than ``clk_core``, which lies outside the
-specification, there are no idle slots and the scrub does not run.
+Worst case
+~~~~~~~~~~
+
+The bound comes from the empty slots that a fixed-rate input leaves. In
+any N core cycles at most floor(8.695 N / 10) + 1 words arrive, and the
+FIFO holds at most 16 at the start, so at least N - floor(0.8695 N) - 17
+of those slots pop nothing. A withheld slot counts among them, and the
+word it leaves in the FIFO takes a later slot that would have been empty.
+
+An address costs the scrub at most three empty slots. Take a stale entry
+beside a pixel that fires in nearly every slot, so that its clear is
+blocked by an event read of its word or by a write-back into its bank at
+every edge but an empty one. At the first empty slot after the load, the
+event just ahead still writes that bank, and the clear waits. The read of
+the next address in that slot is wasted, since a new address is taken only
+once the last one's clears are out. The clear is now stuck, so the next
+empty slot withholds a pop, and both the clear and the next read go out in
+the withheld slot, even if the read in the empty slot before it met a
+write-back of its word. Three slots is the most: a withheld slot has no
+event ahead of it and none in F1, so nothing blocks a read or a clear in
+it.
+
+An entry that enters the window just after its address was read waits for
+the other 511 addresses and its own, then for the clear, at most
+512 x 3 + 3 = 1,539 empty slots. N - floor(0.8695 N) - 17 >= 1,539 holds
+from N = 11,916 core cycles, 103.6 us or 10,361 ticks. Adding the lag of
+the core's time base (under 10 ticks) and a tick for the read-to-clear
+pipeline, no entry lives past 18,432 + 10 + 10,361 + 1 = 28,804 ticks.
+That is 2,939 ticks inside the window's upper end, where the scrub would
+stop clearing, and 3,964 ticks short of aliasing.
+
+With the old lower bound of 24,576 the window held an entry for 7,167
+ticks, which a sweep of 10,361 ticks does not fit. The fetch pipeline's
+Murphi model checks the slot count of this rule with a fixed-rate input
+behind a FIFO, and the bench's ``scrub_worst`` run drives the worst stream
+at full rate and fails at an age past 28,804 ticks.
+
+The scrub needs empty slots. With ``ev_clk`` faster than ``clk_core``,
+which lies outside the specification, there are none and the scrub does
+not run.
 
 FIFO depths
 -----------
 
 The core runs 15% faster than ``ev_clk``, so the input FIFO only holds the
 words in flight across its synchronisers (about three core cycles) and the
-slots that the scrub withholds (two at most at a time). Sixteen entries
+word that each withheld pop leaves (one at a time). Sixteen entries
 leave room for both. Every input word gives at most one output word, and
 the output FIFO drains at one word per ``ev_clk`` cycle, so it holds at most
 the 16 input entries and 10 pipeline slots behind a stopped ``ev_clk``:
@@ -362,10 +399,15 @@ hierarchy of partitions (block views at the top) does not apply.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c0993ee``, the last change to ``rtl/``, on
-which the first whole sign-off of the routed, filled chip ran. From here on
-an RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+The RTL was first frozen at commit ``c0993ee``, on which the first whole
+sign-off of the routed, filled chip ran. From there on an RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
+Review case S1 gave two (commits ``7967742`` and ``fbd2f5b``): the scrub's
+worst case at full rate did not fit the old clear window, so its lower
+bound moved from 24,576 to 18,432 ticks, and a stream dense with
+configuration words could withhold pops faster than the FIFO drains, so
+only an empty slot withholds now (see Scrub). The freeze moved to
+``fbd2f5b``, the last change to ``rtl/``.
 
 The die that the area rule fixes is the larger of the two. At 53% core
 utilisation the synthesised cells (0.527 mm2) and the macros (1.205 mm2)
