@@ -198,7 +198,7 @@ Seen from the pins, an entry is therefore empty whenever its true age is
 2^14 ticks or more, or negative, and only then is the modular difference
 used. This holds for any stream that an ``ev_clk`` of 100 MHz can deliver
 to a 115 MHz core: one slot in 7.7 is then empty, and no entry lives past
-28,804 ticks (the specification derives the bound, under Scrub). The
+28,810 ticks (the specification derives the bound, under Scrub). The
 scrub is invisible at the pins.
 
 Window positions are numbered 0 to 8 as below, with the event at (r, c);

@@ -140,9 +140,9 @@ Worst case
 ~~~~~~~~~~
 
 The bound comes from the empty slots that a fixed-rate input leaves. In
-any N core cycles at most floor(8.695 N / 10) + 1 words arrive, and the
-FIFO holds at most 16 at the start, so at least N - floor(0.8695 N) - 17
-of those slots pop nothing. A withheld slot counts among them, and the
+any N core cycles at most floor(20 N / 23) + 1 words arrive (100 MHz
+against 115 MHz), and the FIFO holds at most 16 at the start, so at least
+N - floor(20 N / 23) - 17 of those slots pop nothing. A withheld slot counts among them, and the
 word it leaves in the FIFO takes a later slot that would have been empty.
 
 An address costs the scrub at most three empty slots. Take a stale entry
@@ -160,18 +160,23 @@ it.
 
 An entry that enters the window just after its address was read waits for
 the other 511 addresses and its own, then for the clear, at most
-512 x 3 + 3 = 1,539 empty slots. N - floor(0.8695 N) - 17 >= 1,539 holds
-from N = 11,916 core cycles, 103.6 us or 10,361 ticks. Adding the lag of
+512 x 3 + 3 = 1,539 empty slots. N - floor(20 N / 23) - 17 >= 1,539 holds
+from N = 11,922 core cycles, 103.7 us or 10,367 ticks. Adding the lag of
 the core's time base (under 10 ticks) and a tick for the read-to-clear
-pipeline, no entry lives past 18,432 + 10 + 10,361 + 1 = 28,804 ticks.
-That is 2,939 ticks inside the window's upper end, where the scrub would
-stop clearing, and 3,964 ticks short of aliasing.
+pipeline, no entry lives past 18,432 + 10 + 10,367 + 1 = 28,810 ticks.
+That is 2,933 ticks inside the window's upper end, where the scrub would
+stop clearing, and 3,958 ticks short of aliasing. The FIFO bound is safe
+rather than exact: a withheld pop leaves one word, which the next empty
+slot takes back, so the FIFO holds about two words here, not 16.
 
 With the old lower bound of 24,576 the window held an entry for 7,167
-ticks, which a sweep of 10,361 ticks does not fit. The fetch pipeline's
-Murphi model checks the slot count of this rule with a fixed-rate input
-behind a FIFO, and the bench's ``scrub_worst`` run drives the worst stream
-at full rate and fails at an age past 28,804 ticks.
+ticks, which a sweep of 10,361 ticks does not fit. A Murphi model of
+the scrub with this rule, a fixed-rate input behind a FIFO and a free
+choice of pixels checks at its smallest size that an address costs at
+most three empty slots and that a stale entry is cleared within
+3 x (addresses + 1) of them, both exactly (one less fails). The bench's
+``scrub_worst`` run drives the worst stream at full rate and fails at an
+age past 28,810 ticks.
 
 The scrub needs empty slots. With ``ev_clk`` faster than ``clk_core``,
 which lies outside the specification, there are none and the scrub does

@@ -16,7 +16,7 @@ for tool in rumur gcc timeout; do
 done
 mkdir -p "$build"
 
-for model in fetch_pipeline mbist_handshake; do
+for model in fetch_pipeline scrub_rate mbist_handshake; do
   log=$build/$model.log
 
   # The verifier takes its settings at generation time.
