@@ -185,4 +185,4 @@ plusargs = ["+test=mbist_fault"]
 top = "gregale_tb"
 files = ["tb/gregale_tb_model.sv", "tb/gregale_tb.sv", "tb/gregale_tb_collisions.sv"]
 plusargs = ["+test=neighbours +collisions", "+test=random +collisions", "+test=scrub +collisions", "+test=scrub_clear +collisions",
-            "+test=mbist +collisions"]
+            "+test=mbist +collisions", "+test=scrub_worst +collisions"]

@@ -405,6 +405,23 @@ module gregale_tb;
   bit stamp_known = 1'b0;
   longint stamp_offset = 0;
 
+  // Time base as the pins define it: the latest event's timestamp plus the
+  // ev_clk cycles since its capture
+  longint stamp_latest = 0;
+  longint capture_latest = 0;
+  longint stamp_next = 0;
+  longint capture_next = 0;
+  bit stamp_waiting = 1'b0;
+
+  function automatic longint time_base();
+    if (stamp_waiting && ev_cycle >= capture_next) begin
+      stamp_latest = stamp_next;
+      capture_latest = capture_next;
+      stamp_waiting = 1'b0;
+    end
+    return stamp_latest + (ev_cycle - capture_latest);
+  endfunction
+
   // Recently hit pixels, for afterpulse and crosstalk patterns
   logic [12:0] recent [256];
   int recent_count = 0;
@@ -412,6 +429,12 @@ module gregale_tb;
 
   function automatic void send(input logic [29:0] word, input longint stamp);
     sent_t item;
+    if (!word[29]) begin
+      void'(time_base());
+      stamp_next = stamp;
+      capture_next = ev_cycle + 1;
+      stamp_waiting = 1'b1;
+    end
     drive_ev_valid = 1'b1;
     drive_ev_data = word;
     last_capture_cycle = ev_cycle + 1;
@@ -503,7 +526,8 @@ module gregale_tb;
         -> special_sent;
       end else begin
         if (special_wait > 0) special_wait--;
-        if (traffic_on) make_event();
+        if (scrub_traffic) scrub_event();
+        else if (traffic_on) make_event();
         else idle();
       end
     end
@@ -934,14 +958,14 @@ module gregale_tb;
   endtask
 
   // A quiet pixel and its busy word-mate in each map bank in turn. The
-  // quiet pixel fires once, and 24,400 ticks later the mate starts firing
+  // quiet pixel fires once, and 18,256 ticks later the mate starts firing
   // in every ev_clk cycle for 6,000 ticks. The quiet entry enters the clear
   // window early in that burst and is visited within it, while the mate
   // reads its word at nearly every edge. Each mate event after the first
   // sees its own last entry one tick old, so it is an afterpulse only if
   // no clear met its read. That is seen only with the collision model.
   task automatic run_scrub_clear();
-    localparam int LEAD = 24400;
+    localparam int LEAD = 18256;
     localparam int BURST = 6000;
     int bank;
     int row;
@@ -967,6 +991,118 @@ module gregale_tb;
     end
 
     drain();
+    read_counters();
+    drain();
+    settle_stream();
+  endtask
+
+  // Worst stream for the scrub, at full rate. Every event but the quiet
+  // ones goes to the busy word-mate of a quiet pixel, in the bank holding
+  // that word's oldest entry. The word is the one whose read the pins show
+  // last while it still holds an aged entry, and then the next one. So the
+  // events read and write the bank of the waiting clear, which holds the
+  // clear up until a withheld pop frees a slot, and they write the word
+  // that the scrub reads next, which drops its visit. One quiet
+  // pixel per address is written QUIET_TRAIL addresses behind the scrub,
+  // in a bank that changes with each sweep. It is not quite in the window
+  // two sweeps later, so it is cleared on the third, about 18,432 ticks
+  // plus one slow sweep after its event, and every visit has a clear.
+  localparam int QUIET_TRAIL = 128;
+
+  logic [12:0] quiet_pixels [$];
+  bit scrub_traffic = 1'b0;
+  int sweeps_seen = 0;
+
+  function automatic logic [12:0] map_pixel(input int bank, input int address, input int half);
+    int row = 4 * (address / 16) + bank / 2;
+    int column = 2 * (2 * (address % 16) + bank % 2) + half;
+    return 13'(row * COLUMNS + column);
+  endfunction
+
+  // The bank whose word at the address holds the oldest entry aged 2^14 or more
+  function automatic int busy_bank(input int address);
+    longint now = time_base();
+    longint oldest = 1 << 14;
+    int bank = sweeps_seen % 8;
+    for (int b = 0; b < 8; b++) begin
+      for (int half = 0; half < 2; half++) begin
+        int index = (b * 512 + address) * 2 + half;
+        if (entry_valid[index] && now - entry_time[index] >= oldest) begin
+          oldest = now - entry_time[index];
+          bank = b;
+        end
+      end
+    end
+    return bank;
+  endfunction
+
+  // Called as the scrub's read moves on to the next address
+  function automatic void scrub_moved(input int address);
+    int trailing = (address + 512 - QUIET_TRAIL) % 512;
+    int sweep = address >= QUIET_TRAIL ? sweeps_seen : sweeps_seen - 1;
+    if (address == 0) sweeps_seen++;
+    if (scrub_traffic && sweep >= 0) quiet_pixels.push_back(map_pixel(sweep % 8, trailing, 0));
+  endfunction
+
+  function automatic bit word_aged(input int address);
+    longint now = time_base();
+    for (int index = address * 2; index < 8192; index += 1024) begin
+      if (entry_valid[index] && now - entry_time[index] >= CLEAR_LOW) return 1'b1;
+      if (entry_valid[index + 1] && now - entry_time[index + 1] >= CLEAR_LOW) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The word that the scrub has read while its clear waits, else the next one
+  function automatic void scrub_event();
+    longint stamp = ev_cycle + 1;
+    int address = word_aged(scrub_address) ? scrub_address : (scrub_address + 1) % 512;
+    logic [12:0] pixel;
+    if (quiet_pixels.size() > 0) pixel = quiet_pixels.pop_front();
+    else pixel = map_pixel(busy_bank(address), address, 1);
+    send({1'b0, 7'(pixel / COLUMNS), 6'(pixel % COLUMNS), stamp[15:0]}, stamp);
+  endfunction
+
+  task automatic run_scrub_worst();
+    localparam int JUDGED_TICKS = 66000;
+    localparam int RUN_LIMIT = 120000;
+    localparam int SCAN_STEP = 256;
+    longint start;
+    longint entered = -1;
+    string sweeps = "";
+
+    start_up();
+    if (collision_probes != 8) begin
+      fail($sformatf("%0d of 8 macro models pass their pins to the bench (gregale_tb_collisions, bound in by the collision bench)", collision_probes));
+      return;
+    end
+    configure();
+    drain();
+
+    map_judging = 1'b1;
+    scrub_traffic = 1'b1;
+    start = ev_cycle;
+    wait_ev(64);
+    slots_judging = 1'b1;
+    while (ev_cycle - start < RUN_LIMIT && (entered < 0 || ev_cycle - start - entered < JUDGED_TICKS)) begin
+      wait_ev(SCAN_STEP);
+      scan_entries();
+      if (entered < 0 && clears > 0) entered = ev_cycle - start;
+    end
+    slots_judging = 1'b0;
+    scrub_traffic = 1'b0;
+    drain();
+    scan_entries();
+    map_judging = 1'b0;
+
+    foreach (sweep_ticks[k]) sweeps = {sweeps, $sformatf(" %0d/%0d", sweep_ticks[k], sweep_read_counts[k])};
+    $display("scrub_worst: sweeps in ticks/reads:%s", sweeps);
+    $display("scrub_worst: %0d clears, oldest cleared age %0d ticks, youngest %0d, oldest valid entry seen %0d, bound %0d",
+             clears, oldest_clear, youngest_clear, oldest_entry, scrub_bound);
+    $display("scrub_worst: %0d scrub reads, %0d met a write-back, %0d pops withheld, first clear after %0d ticks of %0d",
+             scrub_reads, dropped, withheld, entered, ev_cycle - start);
+    if (clears == 0) fail("the scrub cleared no entry");
+    else if (ev_cycle - start - entered < 65536) fail($sformatf("only %0d ticks of the run followed the first clear", ev_cycle - start - entered));
     read_counters();
     drain();
     settle_stream();
@@ -1541,12 +1677,238 @@ module gregale_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Map entries at the macro pins
+
+  // gregale_tb_collisions passes every macro edge to map_pins. Each entry
+  // is kept with its full timestamp, taken as the one nearest the time base
+  // that matches its 15 bits, so its true age is known when a clear of
+  // zero meets it.
+  localparam int CLEAR_LOW = 18432;
+  localparam int CLEAR_HIGH = 31743;
+  localparam int SCRUB_BOUND = 28804;
+  localparam int ALIAS_AGE = 1 << 15;
+
+  // A clear lands a few slots after the read that judged it, against a
+  // copy of the time base that trails the pins by its handshake, so the
+  // upper edge of the window is given this many ticks of slack.
+  localparam int CLEAR_SLACK = 64;
+
+  int scrub_bound = SCRUB_BOUND;
+  bit map_judging = 1'b0;
+  bit entry_valid [8192];
+  longint entry_time [8192];
+  bit entry_reported [8192];
+
+  longint clears = 0;
+  longint oldest_clear = -1;
+  longint youngest_clear = -1;
+  longint oldest_entry = 0;
+
+  // Scrub reads: port A of all eight banks at one address and one edge
+  realtime edge_time = -1.0;
+  int edge_reads = 0;
+  int edge_address = 0;
+  bit edge_same = 1'b1;
+  int scrub_address = 0;
+  longint scrub_reads = 0;
+  longint sweep_start = -1;
+  longint sweep_reads = 0;
+  longint sweep_ticks [$];
+  longint sweep_read_counts [$];
+
+  // Empty slots and withheld pops. At full rate two empty slots in a row
+  // mean a withheld pop, since a word arrives within every 10 ns.
+  bit slots_judging = 1'b0;
+  int edge_written = -1;
+  bit empty_before = 1'b0;
+  bit empty_twice_before = 1'b0;
+  bit read_before = 1'b0;
+  bit collided_before = 1'b0;
+  int empties_before = 0;
+  int empties_since_read = 0;
+  int empties_in_visit = 0;
+  int last_read_address = -1;
+  longint withheld = 0;
+  longint dropped = 0;
+
+  function automatic void check_entry_age(input int index, input longint age, input string what);
+    if (entry_reported[index] || errors >= ERROR_LIMIT) return;
+    if (age >= ALIAS_AGE) begin
+      entry_reported[index] = 1'b1;
+      fail($sformatf("bank %0d address %0d half %0d %s at age %0d, past 2^15 ticks, so it aliases",
+                     index / 1024, (index / 2) % 512, index % 2, what, age));
+    end else if (age > scrub_bound) begin
+      entry_reported[index] = 1'b1;
+      fail($sformatf("bank %0d address %0d half %0d %s at age %0d, past the scrub's bound of %0d ticks",
+                     index / 1024, (index / 2) % 512, index % 2, what, age, scrub_bound));
+    end
+  endfunction
+
+  // A withheld pop must follow an empty slot whose read met a write-back
+  // of its word, or one at which a clear had already waited through an
+  // empty slot since the visit's read, which then is at least the second
+  // empty slot after the read of the address before.
+  function automatic void judge_slot();
+    bit empty = edge_reads == 0 || (edge_reads == 8 && edge_same);
+    bit read = edge_reads == 8 && edge_same;
+    bit collided = read && edge_written == edge_address;
+    int empties = 0;
+    if (read) begin
+      if (edge_address != last_read_address) empties = empties_since_read;
+      else empties = empties_in_visit + 1 + empties_since_read;
+    end
+    if (slots_judging && empty && empty_before) begin
+      withheld++;
+      if (empty_twice_before) fail("three empty slots in a row at full rate, so a withheld slot withheld again");
+      else if (read_before && !collided_before && empties_before == 0) begin
+        fail($sformatf("pop withheld after the first empty slot since the read of address %0d, though the read of %0d there met no write-back",
+                       (last_read_address + 511) % 512, last_read_address));
+      end
+    end
+    if (slots_judging && collided) dropped++;
+    if (read) begin
+      empties_in_visit = empties;
+      empties_since_read = 0;
+      last_read_address = edge_address;
+    end else if (empty) begin
+      empties_since_read++;
+    end
+    empty_twice_before = empty_before;
+    empty_before = empty;
+    read_before = read;
+    collided_before = collided;
+    empties_before = empties;
+  endfunction
+
+  // The address moves on only after a complete visit. So once the scrub
+  // reads the address after next, every entry that was in the window at
+  // the last read of an address, and was written before that read, must
+  // have been cleared. The core's copy of the time base may trail by up to
+  // CORE_LAG ticks.
+  localparam int CORE_LAG = 10;
+  realtime visit_read_time = 0.0;
+  longint visit_time_base = 0;
+  realtime passed_read_time = -1.0;
+  longint passed_time_base = 0;
+  realtime entry_written [8192];
+
+  function automatic void check_passed(input int address);
+    if (passed_read_time < 0) return;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        int index = (bank * 512 + address) * 2 + half;
+        longint age = passed_time_base - entry_time[index];
+        if (entry_valid[index] && entry_written[index] < passed_read_time && age >= CLEAR_LOW + CORE_LAG && age <= CLEAR_HIGH) begin
+          fail($sformatf("the scrub left address %0d with bank %0d half %0d uncleared, aged %0d ticks at its last read",
+                         address, bank, half, age));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void finish_edge();
+    longint now;
+    if (edge_time >= 0) judge_slot();
+    if (edge_reads != 8 || !edge_same) return;
+    if (!map_judging) begin
+      scrub_address = edge_address;
+      return;
+    end
+    now = time_base();
+    scrub_reads++;
+    sweep_reads++;
+    if (edge_address != scrub_address) begin
+      if (edge_address != (scrub_address + 1) % 512) begin
+        fail($sformatf("scrub read address %0d after %0d", edge_address, scrub_address));
+      end
+      check_passed((scrub_address + 511) % 512);
+      passed_read_time = visit_read_time;
+      passed_time_base = visit_time_base;
+      scrub_moved(edge_address);
+      if (edge_address == 0) begin
+        if (sweep_start >= 0) begin
+          sweep_ticks.push_back(now - sweep_start);
+          sweep_read_counts.push_back(sweep_reads);
+        end
+        sweep_start = now;
+        sweep_reads = 0;
+      end
+      scrub_address = edge_address;
+    end
+    visit_read_time = edge_time;
+    visit_time_base = now;
+  endfunction
+
+  function automatic void map_pins(input int bank, input bit a_read, input logic [8:0] a_address,
+                                   input bit b_write, input logic [8:0] b_address,
+                                   input logic [31:0] b_data, input logic [31:0] b_mask);
+    longint now;
+    if ($realtime != edge_time) begin
+      finish_edge();
+      edge_time = $realtime;
+      edge_reads = 0;
+      edge_same = 1'b1;
+      edge_written = -1;
+    end
+    if (a_read) begin
+      if (edge_reads == 0) edge_address = int'(a_address);
+      else if (int'(a_address) != edge_address) edge_same = 1'b0;
+      edge_reads++;
+    end
+    if (!b_write) return;
+
+    now = time_base();
+    for (int half = 0; half < 2; half++) begin
+      int index = (bank * 512 + int'(b_address)) * 2 + half;
+      logic [15:0] mask = b_mask[16 * half +: 16];
+      logic [15:0] value = b_data[16 * half +: 16];
+      longint age = now - entry_time[index];
+      if (mask == 16'h0000) continue;
+      if (mask != 16'hFFFF && map_judging) fail($sformatf("bank %0d address %0d written with mask %h", bank, b_address, b_mask));
+
+      if (value[15]) begin
+        edge_written = int'(b_address);
+        if (map_judging && entry_valid[index]) check_entry_age(index, age, "rewritten by an event");
+        entry_valid[index] = 1'b1;
+        entry_written[index] = $realtime;
+        entry_time[index] = now - longint'(15'(now[14:0] - value[14:0]));
+        entry_reported[index] = 1'b0;
+      end else begin
+        if (map_judging && value != 16'h0000) fail($sformatf("bank %0d address %0d half %0d written with %h", bank, b_address, half, value));
+        if (map_judging && entry_valid[index]) begin
+          clears++;
+          if (age > oldest_clear) oldest_clear = age;
+          if (youngest_clear < 0 || age < youngest_clear) youngest_clear = age;
+          if (age < CLEAR_LOW || age > CLEAR_HIGH + CLEAR_SLACK) begin
+            fail($sformatf("bank %0d address %0d half %0d cleared at age %0d, outside the window of %0d to %0d ticks",
+                           bank, b_address, half, age, CLEAR_LOW, CLEAR_HIGH));
+          end
+          check_entry_age(index, age, "cleared");
+        end
+        entry_valid[index] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Every valid entry against the bound, between the checks at its clear
+  function automatic void scan_entries();
+    longint now = time_base();
+    for (int index = 0; index < 8192; index++) begin
+      if (entry_valid[index]) begin
+        if (now - entry_time[index] > oldest_entry) oldest_entry = now - entry_time[index];
+        check_entry_age(index, now - entry_time[index], "still valid");
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
   // Main
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("scrub_bound=%d", scrub_bound)) scrub_bound = SCRUB_BOUND;
     shadow = $test$plusargs("shadow");
     collision_model = $test$plusargs("collisions");
     reset_all();
@@ -1559,6 +1921,7 @@ module gregale_tb;
       "reset": watchdog_ns = 1.0e6;
       "flush": watchdog_ns = 1.2e7;
       "scrub_clear": watchdog_ns = 1.5e6;
+      "scrub_worst": watchdog_ns = 1.4e6;
       default: watchdog_ns = 1.0e6;
     endcase
 
@@ -1582,6 +1945,7 @@ module gregale_tb;
       "random": run_vectors("random", 1'b0);
       "scrub": run_vectors("scrub", 1'b0);
       "scrub_clear": run_scrub_clear();
+      "scrub_worst": run_scrub_worst();
       "saturate": run_saturate();
       "flush": run_flush();
       "reset": run_reset();

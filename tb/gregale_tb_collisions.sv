@@ -1,4 +1,4 @@
-// Read and write of one map word at one edge, as the real macro answers them
+// Map macro pins for the bench, and reads and writes of one word at one edge as the real macro answers them
 module gregale_tb_collisions (
   input wire clock,
   input wire a_enable,
@@ -8,7 +8,9 @@ module gregale_tb_collisions (
   input wire b_enable,
   input wire b_write,
   input wire b_read,
-  input wire [8:0] b_address
+  input wire [8:0] b_address,
+  input wire [31:0] b_data,
+  input wire [31:0] b_mask
 );
 
   logic a_wrong = 1'b0;
@@ -30,6 +32,9 @@ module gregale_tb_collisions (
     a_wrong = a_enable && a_read && !a_write && b_enable && b_write && a_address == b_address;
     b_wrong = b_enable && b_read && !b_write && a_enable && a_write && a_address == b_address;
     if (a_wrong || b_wrong) gregale_tb.collisions++;
+    if (bank >= 0 && bank < 8) begin
+      gregale_tb.map_pins(bank, a_enable && a_read && !a_write, a_address, b_enable && b_write, b_address, b_data, b_mask);
+    end
   end
 
   // The kit's model returns the old word on such a read, but the macro has
@@ -53,5 +58,7 @@ bind SRAM_2P_behavioral_bm_bist gregale_tb_collisions u_collisions (
   .b_enable(B_MEN_MUX),
   .b_write(B_WEN_MUX),
   .b_read(B_REN_MUX),
-  .b_address(B_ADDR_MUX)
+  .b_address(B_ADDR_MUX),
+  .b_data(B_DIN_MUX),
+  .b_mask(B_BM_MUX)
 );
