@@ -58,6 +58,32 @@ proc read_constraints { } {
   read_sdc $::project_root/constraints/func.sdc
   source $::platform_dir/setRC.tcl
 
+  # Layer and via RC for global-route estimates
+  # The platform's values left the estimate 1.1 ns optimistic on the worst
+  # paths of run rebuild-8 (Metal5 at 0.086 fF/um and vias at 2 ohm, where
+  # extraction gives 0.21 fF/um at the slow corner and 20 ohm), so repair
+  # at global routing missed them. The values below (kohm and pF per um,
+  # nominal) are a least-squares fit, made with numpy, of the wire R and C
+  # that OpenRCX extracted with the kit's rules, as flow/extract.tcl runs
+  # it, from run rebuild-8's routed design against the routed length per
+  # layer of its 41,101 signal nets. Metal5 takes its value away from the
+  # macros, where the long nets of the central band run. Each corner
+  # scales capacitance as extraction does. Placement estimates keep the
+  # platform's wire RC but take the via resistance too.
+  foreach {layer resistance capacitance} {
+    Metal2 4.34e-4 1.36e-4
+    Metal3 4.41e-4 1.82e-4
+    Metal4 4.37e-4 1.60e-4
+    Metal5 4.39e-4 1.91e-4
+  } {
+    set_layer_rc -layer $layer -corner slow -resistance $resistance -capacitance [expr { $capacitance * 1.12 }]
+    set_layer_rc -layer $layer -corner fast -resistance $resistance -capacitance [expr { $capacitance * 0.88 }]
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -corner slow -resistance 2.0e-2
+    set_layer_rc -via $via -corner fast -resistance 2.0e-2
+  }
+
   # Slew bound for repair
   # Liberty allows up to 2.5 ns of slew at the slow corner, so repair left
   # weak buffers on long nets: in run signoff-1 the worst setup path lost
