@@ -40,7 +40,7 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        scrub clears a fresh entry; a Gray-coded time base can tear.
      - serious
      - The time base crosses whole under a request and acknowledge
-       handshake; the scrub clears only ages 24,576 to 31,743.
+       handshake; the scrub clears only ages 18,432 to 31,743.
      - Bench ``test=time`` (disorder within 1,024 ticks, idle gap across
        2^14); sign-off ``crossings`` (14 of 14 in run ``signoff-1``)
    * - 4
@@ -134,12 +134,18 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - serious
      - A dropped or unfinished scrub visit withholds the next pop, so the
        scrub gets the next slot for the same address and advances only
-       after a complete visit.
-     - Murphi fetch model (visit liveness, for the model's own rule);
-       bench ``test=scrub`` (busy pixel beside a quiet one across 2^15
-       ticks). Open: the RTL withholds only at idle slots, and its
-       worst-case bound for a fixed-rate input is not proved (see the
-       Murphi models' notes)
+       after a complete visit. Only an empty slot withholds, and the clear
+       window starts at 18,432 ticks (both RTL changes for this case;
+       the specification, Scrub, derives the bound: no entry lives past
+       28,810 ticks at full rate).
+     - Murphi model ``scrub_rate.m`` (the RTL's rule behind a fixed-rate
+       input and a FIFO: at most three empty slots per address, a stale
+       entry cleared within 3 x (addresses + 1) of them, both exact; no
+       FIFO overflow). Bench ``test=scrub_worst`` under the collision
+       model: the worst stream at full rate for 66,096 ticks, oldest
+       cleared age 28,701 ticks against the bound of 28,810; it kills the
+       withheld-pop mutant (94). Bench ``test=scrub`` (busy pixel beside a
+       quiet one across 2^15 ticks)
    * - S2
      - Scan capture between the ``ev_clk`` and ``clk_core`` trees is timed
        in no mode.
