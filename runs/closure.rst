@@ -398,3 +398,154 @@ SIGNOFF OPEN: 28 checks passed, with the same figures as ``signoff-6``
 0.821%, power 122.2 mW, DRC with no marker in 93 minutes, LVS), and the
 one open item is routing's top layer on its 'tool:' row. Every own check
 passed, and the record it wrote equals ``rebuild-7``'s.
+
+Estimated against extracted slack
+---------------------------------
+
+Run ``rebuild-8`` estimated +0.066 ns of setup slack at global route,
+and its first extraction measured -1.007 ns (TNS -20.187 ns), so three
+ECO passes and three touch-up rounds closed what repair before routing
+could not see. The worst 20 extracted paths are the scrub logic in the
+fetch unit (``s1_word`` to ``scrub_pending`` and ``scrub_clear_address``),
+one path to the input FIFO's empty flag and one into a bank's macro, all
+through long Metal4 and Metal5 nets of up to 2.5 mm. On those paths' 125
+nets the estimate gave 3,258 fF against 4,638 fF extracted, and the
+slower slews made each path's cell delay 1.08 ns short on average. Wire
+delay was 0.14 ns short and clock skew differed by 0.04 ns. Detours were
+no cause: global routing's lengths exceed the routed ones overall, and
+only 99 of 42,141 nets detour by more than 1.3 times and 50 um.
+
+The platform's layer values were the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Platform
+     - Extracted (OpenRCX, the kit's rules, as the flow extracts)
+   * - Metal5 capacitance
+     - 0.086 fF/um
+     - 0.214 fF/um at slow off the macros, 0.114 fF/um over them
+   * - Via1 to Via4 resistance
+     - 2 ohm
+     - 20 ohm
+   * - Metal2 to Metal5 resistance
+     - 0.63 to 2.5 ohm/um
+     - 0.434 to 0.441 ohm/um
+   * - Capacitance at slow
+     - no corner factor
+     - nominal times 1.12
+
+The flow now sets each layer's R and C from a least-squares fit of the
+extracted values against routed length per layer over the 41,101 signal
+nets of ``rebuild-8``'s routed design, scaled per corner as extraction
+scales them, and the vias at 20 ohm (commit 043d718). Slack at slow on
+the same placement, global routing run again, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Estimate, platform values
+     - Estimate, fitted values
+     - Extracted
+   * - ``scrub_pending[10]``
+     - +0.358
+     - -0.868
+     - -1.007
+   * - ``scrub_pending[6]``
+     - +0.226
+     - -0.752
+     - -0.963
+   * - ``scrub_pending[11]``
+     - +0.276
+     - -0.874
+     - -0.958
+   * - ``scrub_pending[8]``
+     - +0.292
+     - -0.841
+     - -0.919
+   * - ``scrub_pending[0]``
+     - +0.374
+     - -0.737
+     - -0.918
+   * - ``scrub_clear_address[8]``
+     - +0.199
+     - -0.902
+     - -0.890
+   * - ``scrub_clear_address[7]``
+     - +0.260
+     - -0.827
+     - -0.787
+   * - ``scrub_pending[14]``
+     - +0.640
+     - -0.373
+     - -0.776
+   * - ``u_rx.u_fifo.empty``
+     - +0.358
+     - -0.677
+     - -0.640
+   * - ``g_bank[6]`` macro input
+     - +1.425
+     - -0.359
+     - -0.629
+   * - all 20, estimate minus extracted
+     - +1.00 to +2.05 (mean +1.25)
+     - -0.04 to +0.40 (mean +0.10)
+     -
+
+What is left: long Metal5 nets in the central band extract 10 to 25%
+above the fit, and the one large detour (``_13535_``, 71 um at global
+route, 137 um routed, 0.26 ns) is not in any estimate. A routing trial
+from ``rebuild-8``'s clock-tree database with the fitted values repaired
+to +0.039 ns at global route, routed with no marker, and its first
+extraction (before antenna repair and fill) measured -0.031 ns on one
+endpoint, against -1.007 ns on many in ``rebuild-8``.
+
+Global routing over the macros
+------------------------------
+
+The last global route of ``rebuild-8`` ended with 809 overflows, 713 of
+them on Metal5 in columns over the macros. At 4 threads the run repeats
+exactly. Of the 585 overflowing edges over the macros, the router gave
+532 no capacity and the rest 1 to 3 tracks (0.13 on average), where on
+average 10.7 of 17 Metal5 tracks per gcell (5 at least) are clear of
+every power-grid shape, and 795 of 1,633 Metal5 tracks cross a whole
+macro clear of the grid's via stacks.
+
+The cause is in the global router's model, not in the layout. With
+Metal5 as the top signal layer, OpenROAD's global router copies each
+Metal4 obstruction of a macro up to Metal5, widened by Metal5's spacing.
+The SRAM's Metal4 obstructions are 3.9 um strips between its supply pins
+every 8.84 um across the whole macro, so the router saw next to no Metal5
+over the macros. Taken apart at the first global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First global route
+     - Metal5 capacity
+     - Overflow
+   * - as the flow runs it
+     - 1,417,265
+     - 718
+   * - via stacks over the macros deleted (trial only)
+     - 1,426,449
+     - 191
+   * - the router's copy lifted (top layer TopMetal1, given no capacity)
+     - 1,637,334
+     - 1
+
+With the copy lifted, global routing ends with no overflow on any layer
+(wirelength 4,406,450 to 4,173,429 um, global route 23 to 16 s, repair
+175 to 115 s, +0.039 ns after repair), no net gets a TopMetal1 guide and
+detailed routing puts no wire there. But the router then takes Metal5
+over the macros as wholly free, while the via-stack columns block about
+half of it, and detailed routing did not converge: 510 markers at
+iteration 4 against 10 before, and 17 Metal5 shorts left when the trial
+was stopped at iteration 47 (``rebuild-8`` reached none at iteration 20).
+So the lift is not in the flow, and global routing still ends with its
+overflows, which detailed routing resolves. A trial that also states the
+real Metal5 capacity over the macros to the router (a region adjustment
+from the free tracks above) is under way; until it routes clean this item
+stays listed.
