@@ -354,6 +354,16 @@ the slow corner (1.08 V), where the requirement sets it. The chip is one
 flat level, so the whole budget belongs to it and flat timing across a
 hierarchy does not apply.
 
+Sign-off's power and IR figures rest on the bench's ``test=workload``
+stimulus, so its density is what the limit assumes. Its 22,000 events come
+from four drifting 6 x 6 patches with afterpulses and crosstalk at the
+full 100 Mevents/s. Run through the reference model
+(``model/workload_density.py``), an event finds on average 7.47 of its
+eight neighbours live (written less than 2^14 ticks before it), 77.8% of
+the events find all eight live and 99.9% at least one. So nearly every
+event scores nine window positions, which is the dense case for the score
+pipeline's switching.
+
 Timing budgets
 --------------
 
