@@ -176,7 +176,9 @@ choice of pixels checks at its smallest size that an address costs at
 most three empty slots and that a stale entry is cleared within
 3 x (addresses + 1) of them, both exactly (one less fails). The bench's
 ``scrub_worst`` run drives the worst stream at full rate and fails at an
-age past 28,810 ticks.
+age past 28,810 ticks, and its ``scrub_config`` run alternates events
+with configuration words at full rate, each event aimed at the word that
+the scrub reads next, and fails on any lost word.
 
 The scrub needs empty slots. With ``ev_clk`` faster than ``clk_core``,
 which lies outside the specification, there are none and the scrub does

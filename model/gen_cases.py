@@ -516,8 +516,8 @@ def scrub():
     assert (32790 - 0) % (1 << 15) == (32791 - 1) % (1 << 15) == 22
     stream.event_at(*quiet, 0)
     stream.event_at(*far, 1)
-    assert stream.event_at(*mate, 24600) == SIGNAL
-    for stamp in range(24601, 32781):
+    assert stream.event_at(*mate, 18456) == SIGNAL
+    for stamp in range(18457, 32781):
         assert stream.event_at(*mate, stamp) == AFTERPULSE
     assert stream.event_at(*quiet, 32790) == SIGNAL
     assert stream.event_at(*far, 32791) == SIGNAL
@@ -537,7 +537,7 @@ def scrub():
         for address, pixel in enumerate(pixels):
             assert map_place(*pixel) == (column_phase // 2, address)
             stream.event_at(*pixel, start + 512 * period * column_phase + address)
-    stamp = start + 24700
+    stamp = start + 18556
     for column_phase in range(4):
         for address in range(512):
             pixel = (4 * (address // 16), 4 * (address % 16) + column_phase)

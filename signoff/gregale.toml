@@ -175,14 +175,17 @@ top = "gregale_tb"
 files = ["tb/gregale_tb_model.sv", "tb/gregale_tb.sv", "tb/gregale_tb_faults.sv"]
 plusargs = ["+test=mbist_fault"]
 
-# Read and write of one map word at one edge
+# Read and write of one map word at one edge, and the map macros' pins
 # The kit's model answers such a read with the old word, although the macro
 # has no collision handling. This bench binds a module into the model that
 # inverts that word, so that a read which the design should never use, in
 # the forwarding, the scrub's clears or the March test, shows at the pins or
-# in MBIST_STATUS. Like the fault bench it counts for coverage and mutants.
+# in MBIST_STATUS. The same module passes every macro edge to the bench,
+# which follows the scrub's reads and clears and the age of each entry
+# there (scrub_worst, scrub_config). Like the fault bench it counts for
+# coverage and mutants.
 [[extra_bench]]
 top = "gregale_tb"
 files = ["tb/gregale_tb_model.sv", "tb/gregale_tb.sv", "tb/gregale_tb_collisions.sv"]
 plusargs = ["+test=neighbours +collisions", "+test=random +collisions", "+test=scrub +collisions", "+test=scrub_clear +collisions",
-            "+test=mbist +collisions", "+test=scrub_worst +collisions"]
+            "+test=mbist +collisions", "+test=scrub_worst +collisions", "+test=scrub_config +collisions"]

@@ -358,6 +358,7 @@ module gregale_tb;
     longint high;
     longint found = -1;
 
+    if (address == 12'h01A) overflow_readback = int'(word[15:0]);
     if (word[29:28] != 2'b00) fail($sformatf("readback %h has bits 29:28 set", word));
     if (cycle_low < 0) cycle_low = 0;
     read_range(address, cycle_low, cycle_high, low, high);
@@ -527,6 +528,7 @@ module gregale_tb;
       end else begin
         if (special_wait > 0) special_wait--;
         if (scrub_traffic) scrub_event();
+        else if (config_traffic) config_word();
         else if (traffic_on) make_event();
         else idle();
       end
@@ -1108,6 +1110,87 @@ module gregale_tb;
     settle_stream();
   endtask
 
+  // Events and configuration words in turn at full rate. Every event writes
+  // the word that the scrub reads as the event reaches the map, so that a
+  // scrub read in a configuration slot meets the write-back of the event
+  // just ahead. Such a read must not withhold a pop, because the input would
+  // then outrun the core and the input FIFO would overflow. The configuration
+  // words are reads of ID and SIGNAL_COUNT, a write to an unused address and
+  // a write of HIST_SOURCE with the value it holds.
+  //
+  // An event takes longer from the pins to its write-back than the scrub
+  // takes per address, so the address has to be predicted. We take the
+  // latency of the last event seen at the macro pins and assume the scrub
+  // moves on one address every LOCK_PERIOD core cycles after its last read
+  // that met no write-back, as it does once every read meets one. With a
+  // larger offset the stream never catches the scrub.
+  localparam int LOCK_OFFSET = 2;
+  localparam int LOCK_PERIOD = 5;
+
+  bit config_traffic = 1'b0;
+  int config_step = 0;
+  int config_latency = 7;
+  longint in_flight [$];
+  int overflow_readback = -1;
+
+  function automatic int predicted_read(input longint arrival);
+    longint elapsed = arrival - success_cycle - LOCK_OFFSET;
+    if (!read_collided && word_aged(scrub_address)) return scrub_address;
+    if (elapsed < 0) elapsed = 0;
+    return (success_address + 1 + int'(elapsed / LOCK_PERIOD)) % 512;
+  endfunction
+
+  function automatic void config_word();
+    longint stamp = ev_cycle + 1;
+    int address = predicted_read(core_cycle + config_latency);
+    logic [12:0] pixel = map_pixel(busy_bank(address), address, 1);
+    case (config_step % 8)
+      1: send({2'b11, 12'h000, 16'h0000}, stamp);
+      3: send({2'b10, 12'h007, 16'h5A5A}, stamp);
+      5: send({2'b11, 12'h010, 16'h0000}, stamp);
+      7: send({2'b10, 12'h002, 16'h0001}, stamp);
+      default: begin
+        send({1'b0, 7'(pixel / COLUMNS), 6'(pixel % COLUMNS), stamp[15:0]}, stamp);
+        in_flight.push_back(core_cycle);
+      end
+    endcase
+    config_step++;
+  endfunction
+
+  task automatic run_scrub_config();
+    localparam int RUN_TICKS = 24000;
+    localparam int SCAN_STEP = 256;
+    longint start;
+
+    start_up();
+    if (collision_probes != 8) begin
+      fail($sformatf("%0d of 8 macro models pass their pins to the bench (gregale_tb_collisions, bound in by the collision bench)", collision_probes));
+      return;
+    end
+    configure();
+    drain();
+
+    map_judging = 1'b1;
+    config_traffic = 1'b1;
+    start = ev_cycle;
+    while (ev_cycle - start < RUN_TICKS) begin
+      wait_ev(SCAN_STEP);
+      scan_entries();
+    end
+    config_traffic = 1'b0;
+    drain();
+    map_judging = 1'b0;
+
+    $display("scrub_config: %0d words in %0d ev_clk cycles, %0d scrub reads, %0d met a write-back, last event latency %0d core cycles",
+             config_step, ev_cycle - start, config_reads, config_dropped, config_latency);
+    read_counters();
+    drain();
+    $display("scrub_config: OVERFLOW_COUNT %0d", overflow_readback);
+    if (overflow_readback != 0) fail($sformatf("OVERFLOW_COUNT reads %0d after the run, expected 0", overflow_readback));
+    if (config_dropped * 4 < config_reads) fail("fewer than a quarter of the scrub reads met a write-back, so the stream missed the scrub");
+    settle_stream();
+  endtask
+
   task automatic run_flush();
     longint stop_cycle;
     start_up();
@@ -1685,7 +1768,7 @@ module gregale_tb;
   // zero meets it.
   localparam int CLEAR_LOW = 18432;
   localparam int CLEAR_HIGH = 31743;
-  localparam int SCRUB_BOUND = 28804;
+  localparam int SCRUB_BOUND = 28810;
   localparam int ALIAS_AGE = 1 << 15;
 
   // A clear lands a few slots after the read that judged it, against a
@@ -1706,6 +1789,7 @@ module gregale_tb;
 
   // Scrub reads: port A of all eight banks at one address and one edge
   realtime edge_time = -1.0;
+  longint edge_cycle = 0;
   int edge_reads = 0;
   int edge_address = 0;
   bit edge_same = 1'b1;
@@ -1730,6 +1814,11 @@ module gregale_tb;
   int last_read_address = -1;
   longint withheld = 0;
   longint dropped = 0;
+  bit read_collided = 1'b0;
+  int success_address = 0;
+  longint success_cycle = 0;
+  longint config_reads = 0;
+  longint config_dropped = 0;
 
   function automatic void check_entry_age(input int index, input longint age, input string what);
     if (entry_reported[index] || errors >= ERROR_LIMIT) return;
@@ -1766,7 +1855,16 @@ module gregale_tb;
       end
     end
     if (slots_judging && collided) dropped++;
+    if (config_traffic && read) begin
+      config_reads++;
+      if (collided) config_dropped++;
+    end
+    if (read && !collided) begin
+      success_address = edge_address;
+      success_cycle = edge_cycle;
+    end
     if (read) begin
+      read_collided = collided;
       empties_in_visit = empties;
       empties_since_read = 0;
       last_read_address = edge_address;
@@ -1846,6 +1944,7 @@ module gregale_tb;
     if ($realtime != edge_time) begin
       finish_edge();
       edge_time = $realtime;
+      edge_cycle = core_cycle;
       edge_reads = 0;
       edge_same = 1'b1;
       edge_written = -1;
@@ -1868,6 +1967,7 @@ module gregale_tb;
 
       if (value[15]) begin
         edge_written = int'(b_address);
+        if (config_traffic && in_flight.size() > 0) config_latency = int'(core_cycle - in_flight.pop_front());
         if (map_judging && entry_valid[index]) check_entry_age(index, age, "rewritten by an event");
         entry_valid[index] = 1'b1;
         entry_written[index] = $realtime;
@@ -1946,6 +2046,7 @@ module gregale_tb;
       "scrub": run_vectors("scrub", 1'b0);
       "scrub_clear": run_scrub_clear();
       "scrub_worst": run_scrub_worst();
+      "scrub_config": run_scrub_config();
       "saturate": run_saturate();
       "flush": run_flush();
       "reset": run_reset();
