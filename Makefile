@@ -9,6 +9,7 @@ CONFIG = signoff/gregale.toml
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include flow/views.mk
 
 .PHONY: all ci test cases model-test model signoff early check-floorplan clean
 
@@ -38,12 +39,14 @@ early: $(FLOW_BUILD)/3_place.odb
 
 check-floorplan: flow-check
 
-# Every level from a clean checkout to GDS, then the whole sign-off.
+# Every level from a clean checkout to GDS, the hand-off views, then the
+# whole sign-off.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures,
 # after a change that moves them.
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/6_final.gds
-	status=0; $(SIGNOFF) run $(CONFIG) -D build=$(FLOW_BUILD) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
+	status=0; $(MAKE) views || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D build=$(FLOW_BUILD) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 clean:

@@ -2,70 +2,430 @@ Integration notes
 =================
 
 Gregale-PEC is sold as a packaged part that sits on the module board
-beside the SPAD array. These notes cover what the board and the host
-software must do. The register map and every timing rule at the pins are
-in ``doc/interface.rst``.
+beside the SPAD array. The die is a square pad-limited chip on IHP SG13G2
+with 95 pads in one ring: 75 signal pads, six core VDD and six core VSS
+pads, and four IOVDD and four IOVSS pads for the pad ring. Every pad
+carries a 70 x 70 um bond pad on TopMetal2. These notes give what the
+assembly house needs to bond the die and what the board designer needs to
+lay out the board around it. The register map and the behaviour at the
+pins are in ``doc/interface.rst``.
 
-Board
------
+Figures that come from a run (slacks, power, IR drop, chain lengths and
+the like) are collected in `Run figures`_ at the end, each with the run
+that measured it, so that a later run changes that table alone.
+
+Die and bond pads
+-----------------
+
+The die is 2,760 x 2,760 um with its origin at the south-west corner. The
+bond pads sit in a band from 70 to 140 um inside each die edge, so every
+bond-pad centre lies 105 um from its edge. The seal ring and the filled
+layers lie inside the die outline.
+
+The pad table below is written by ``flow/views.tcl`` from the final
+database (``6_final.odb``) as part of ``make views``, and the committed
+copy in ``views/gregale_pads.rst`` is the one shown here. The order counts
+along each side from its west end on the north and south sides and from
+its south end on the west and east sides. Centres are in um from the die
+origin. The input pads are ``sg13g2_IOPadIn`` and the output pads
+``sg13g2_IOPadOut16mA``.
+
+.. include:: ../views/gregale_pads.rst
+
+Supplies
+--------
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - Board rule
-   * - ``clk_core``
-     - 115 MHz from a clock source of the module, free-running whenever
-       ``ev_clk`` runs. It must be at least as fast as ``ev_clk`` (15%
-       faster at the nominal rates), or the input FIFO overflows and the
-       scrub gets no idle slots.
-   * - ``ev_clk``, ``ev_valid``, ``ev_data``
-     - the sensor's forwarded-clock bus; data valid from 4.5 ns to 11.0 ns
-       after the rising edge of ``ev_clk`` at the pins
-   * - ``out_clk``, ``out_valid``, ``out_data``
-     - up to 10 pF each; sample on the rising edge of ``out_clk``. Data
-       changes after that edge and is valid 5.7 ns after it at the latest
-   * - ``rst_n``
-     - low for at least 4 cycles of both ``clk_core`` and ``ev_clk``,
-       with both clocks running
-   * - ``jtag_*``
-     - 25 MHz at most; ``jtag_trst_n`` low at power-up
+   * - Rail
+     - Pads
+     - Pad cell
+     - Voltage (slow, typical, fast)
+     - Feeds
+   * - ``VDD``, ``VSS``
+     - 6 each, at least one of each per side
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - 1.08, 1.20, 1.32 V
+     - the core grid, the SRAMs and the pads' core-side logic
+   * - ``IOVDD``, ``IOVSS``
+     - 4 each: two on the north side, one on the east and one on the south
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - 3.0, 3.3, 3.6 V
+     - the pad ring's drivers and receivers
+
+Every supply pad must be bonded. The core grid has Metal1 rails, 4 um
+stripes on TopMetal1 and TopMetal2 at a 75.6 um pitch, and a TopMetal1 and
+TopMetal2 core ring that the six VDD and six VSS pads feed. Static IR drop
+was analysed by sign-off with each rail fed at its six bond pads as ideal
+sources, so the drop on the board, the bond wires and the package comes on
+top of it. The requirement allows 2% per core rail at 1.25 times the
+workload's power, which is 1.6% at the workload's own power. IOVDD and
+IOVSS feed no logic cell or macro and were not analysed. The report that
+``make handoff`` writes (``ir_report.txt``) gives each rail's drop and its
+ten worst points.
+
+Interface timing at the pads
+----------------------------
+
+Every rule here is at the pads, against the named clock at its own pad,
+and holds at every corner. Each output drives 10 pF. The inputs are timed
+as driven by a ``sg13g2_buf_4``, so a board driver with a slower edge
+takes its extra transition time out of the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Rule at the pads
+   * - ``ev_valid``, ``ev_data``
+     - rising ``ev_clk``, 100 MHz
+     - stable from 4.5 ns after a rising edge to 1.0 ns after the next
+       one (4.5 ns maximum and 1.0 ns minimum input delay); the chip
+       samples on the rising edge
+   * - ``out_valid``, ``out_data``
+     - rising ``out_clk``
+     - change after the rising edge of ``out_clk`` at its pad and are
+       valid 5.7 ns after it at the latest (4.0 ns output budget and
+       0.3 ns uncertainty in the 10 ns period); sample on the next rising
+       edge
+   * - ``out_clk``
+     - ``ev_clk`` forwarded
+     - the event clock through the chip, launched beside the output bus;
+       in scan mode it forwards ``clk_core``
+   * - ``jtag_tms``, ``jtag_tdi``
+     - rising ``jtag_tck``, 25 MHz at most
+     - may change up to 16 ns after a rising edge, sampled on the next one
+   * - ``jtag_tdo``
+     - rising ``jtag_tck``
+     - launched on the rising edge and valid within 40 - 16 - 1.2 =
+       22.8 ns of it; the host samples it on the following rising edge
+       (see `JTAG access`_)
+   * - ``rst_n``, ``jtag_trst_n``
+     - asynchronous
+     - see `Reset`_
    * - ``test_mode``, ``scan_en``
-     - tie low in the module
-   * - supplies
-     - six core VDD and six core VSS pads, four IOVDD and four IOVSS
-       pads, all to be connected
+     - static in normal use
+     - tie low on the module
 
-Start-up
---------
+The output bus is timed against ``out_clk`` at its own pad, not against
+``ev_clk``, so the board should route ``out_clk`` with the bus and match
+their lengths. The setup and hold margins that sign-off found at these
+pads are in `Run figures`_.
 
-After ``rst_n`` rises the core clears the last-timestamp map, which takes
-512 core cycles (4.5 us). Words that arrive meanwhile are discarded and
-counted in ``DISCARD_COUNT``, so the host should wait at least 5 us, or
-read ``DISCARD_COUNT`` to see whether anything was lost. It then programs
-the bin edges, the three kernels, the thresholds and ``TAG_ENABLE``
-through configuration words on the input bus. Every write takes effect in
-stream order, so a block of writes followed by events needs no pause.
+Clocks
+------
 
-Stopping the sensor
--------------------
+``clk_core`` runs at 115 MHz from a clock source on the module. It must be
+free-running whenever ``ev_clk`` runs, and at least as fast as ``ev_clk``
+(15% faster at the nominal rates), or the input FIFO overflows and the
+scrub gets no idle slots. ``ev_clk`` comes from the sensor with its bus.
+The three pad clocks are asynchronous to each other, so no phase relation
+between them is needed.
 
-After the last word the sensor must keep ``ev_clk`` running for 32 more
-cycles, or the last results stay in the output FIFO until it restarts.
+``ev_clk`` may stop between bursts, but after the last word it must keep
+running for at least 32 more cycles, with ``clk_core`` running, or the
+last results stay in the output FIFO until it starts again. ``jtag_tck``
+runs at 25 MHz at most and may stop at any time between TAP accesses.
 
-Memory test
+Reset
+-----
+
+Both resets are active low and assert asynchronously. ``rst_n`` resets
+everything except the TAP and releases through a two-flop synchroniser in
+each of the ``clk_core`` and ``ev_clk`` domains. ``jtag_trst_n`` resets
+the TAP alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks during reset
+   * - ``rst_n``
+     - 4 cycles of ``clk_core`` and 4 of ``ev_clk`` (40 ns at the nominal
+       rates)
+     - both running
+   * - ``jtag_trst_n``
+     - 2 cycles of ``jtag_tck``, or 80 ns with ``jtag_tck`` stopped
+     - either
+
+At power-up, hold both resets low until the supplies and both functional
+clocks are stable, then release them. After ``rst_n`` rises the core
+clears the last-timestamp map, which takes 512 core cycles (4.5 us).
+Words that arrive meanwhile are discarded and counted in
+``DISCARD_COUNT``, so the host should wait at least 5 us, or read
+``DISCARD_COUNT`` to see whether anything was lost. It then programs the
+bin edges, the three kernels, the thresholds and ``TAG_ENABLE`` through
+configuration words on the input bus. Every write takes effect in stream
+order, so a block of writes followed by events needs no pause.
+
+``rst_n`` in the middle of an MBIST run aborts it (see `MBIST`_).
+
+JTAG access
 -----------
 
-MBIST runs through the TAP: load ``MBIST_CTRL`` with 1, poll
-``MBIST_STATUS`` until ``done`` is set (about 94 us at 115 MHz, the March
-test and the map clear), read ``pass`` and the eight fail bits, then load
-``MBIST_CTRL`` with 0. Words that arrive during the test are discarded and
-counted. The host samples ``jtag_tdo`` on the rising edge of ``jtag_tck``
-one clock later than IEEE 1149.1 has it, since the part launches TDO on the
-rising edge.
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register and no boundary scan. The instruction register captures 0101.
+``jtag_tdo`` is launched on the rising edge of ``jtag_tck``, half a period
+later than IEEE 1149.1 has it, so the host samples the bit of shift n at
+the rising edge of shift n + 1. The last bit is still on ``jtag_tdo`` in
+Exit1-IR or Exit1-DR.
 
-Sensor limits
--------------
+.. list-table::
+   :header-rows: 1
 
-Timestamps must arrive in order to within 1,024 ticks. Beyond that an
-event can see a stale neighbour as fresh.
+   * - Code
+     - Instruction
+     - Data register
+   * - 0001
+     - ``IDCODE``, selected in Test-Logic-Reset
+     - 32 bits, the IDCODE
+   * - 1000
+     - ``MBIST_CTRL``
+     - 1 bit: Update-DR with 1 raises the MBIST request, with 0 lowers it
+   * - 1001
+     - ``MBIST_STATUS``
+     - 12 bits, captured in Capture-DR (layout below)
+   * - 1111 and every other code
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+The IDCODE is 0x2A7CE0F1. A board test that goes from Test-Logic-Reset
+through Run-Test/Idle to Shift-DR and shifts 32 bits reads it least
+significant bit first, starting with a 1.
+
+MBIST
+-----
+
+MBIST runs a March C- test on all eight SRAMs through their BIST ports.
+The host starts it and reads the result over JTAG:
+
+1. Load ``MBIST_CTRL`` and shift in 1.
+2. Load ``MBIST_STATUS`` and scan it, every few microseconds, until
+   ``done`` is set. The test takes 10,240 core cycles and the map clear
+   after it 512 more, 10,752 in all, which is 93.5 us at 115 MHz.
+3. Read ``pass``, ``aborted`` and the eight fail bits from that scan.
+4. Load ``MBIST_CTRL``, shift in 0, and wait for ``done`` to fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MBIST_STATUS`` bit
+     - Name
+     - Meaning
+   * - 0 (shifted out first)
+     - ``request``
+     - the TAP's request as it stands
+   * - 1
+     - ``done``
+     - the core has answered the request
+   * - 2
+     - ``pass``
+     - ``done``, not aborted and no fail bit set
+   * - 3
+     - ``aborted``
+     - ``rst_n`` cut the run
+   * - 4 + n
+     - ``fail[n]``
+     - SRAM n (instance ``u_core.g_bank[n].u_bank.u_sram``) failed
+
+``aborted`` and the fail bits read 0 while ``done`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - ``MBIST_STATUS`` (hex)
+   * - before any request, or after the handshake
+     - 0x000
+   * - test running
+     - 0x001
+   * - finished, every SRAM good
+     - 0x007
+   * - finished, SRAM n failed
+     - 0x003 with bit 4 + n set (SRAM 5: 0x203)
+   * - ``rst_n`` asserted during the run, request still high
+     - 0x00B, with no test run
+   * - after ``jtag_trst_n``
+     - 0x000; a test that the core had already seen runs to its end
+       without answering
+
+Input words that arrive during the test and the map clear are discarded
+and counted in ``DISCARD_COUNT``. The events after it find an empty map.
+
+Test mode and scan
+------------------
+
+Scan uses the functional pads. With ``test_mode`` high, every scanned flop
+is clocked by ``clk_core`` through a clock multiplexer at the root of each
+domain, the reset synchronisers pass ``rst_n`` straight through, and
+``out_clk`` forwards ``clk_core``. ``scan_en`` high selects shift. The TAP
+is not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Scan use
+   * - ``test_mode``
+     - 1 throughout the test
+   * - ``scan_en``
+     - 1 to shift, 0 for a capture cycle
+   * - ``clk_core``
+     - scan clock, 25 MHz at most
+   * - ``ev_data[7:0]``
+     - scan inputs of chains 0 to 7
+   * - ``out_data[7:0]``
+     - scan outputs of chains 0 to 7, timed against ``out_clk``
+   * - ``rst_n``
+     - held high (inactive) through shift and capture, since it drives
+       every reset pin directly in test mode
+
+In shift the scan inputs must be stable from 10 ns after a rising edge of
+``clk_core`` to 1.0 ns after the next one, and the scan outputs change
+after the rising edge of ``out_clk`` at its pad and are valid within
+40 - 10 - 1.2 = 28.8 ns of it (10 ns output budget and 1.2 ns uncertainty
+in the 40 ns period). There are eight chains, balanced to within one
+flop, and ``gregale_scan_chains.txt`` among the hand-off views lists each
+chain's flops from its input to its output. A load takes as many shift
+cycles as the longest chain (see `Run figures`_).
+
+Process monitor keep-out
+------------------------
+
+A 300 x 300 um square at the south-west corner of the core is kept free
+for a process monitor that product engineering places at tapeout. In the
+final database of run ``rebuild-8`` it runs from (380.2, 381.8) to
+(680.2, 681.8) um from the die origin. It holds no cell, no fill below
+TopMetal1 and no routing on Metal1 to Metal5, and the core grid crosses it
+only on TopMetal1 and TopMetal2.
+
+Hand-off views
+--------------
+
+``make views`` writes the views below into ``build/views/`` from the final
+database that ``make signoff`` leaves, without running the flow, and reads
+each one back once with the tool that would use it (KLayout for the GDS,
+through the project's GDS check, OpenROAD for the LEF and OpenSTA for the
+rest). ``make handoff`` then writes the hand-off reports
+into ``build/handoff/``: the IR report (``ir_report.txt``), the decap and
+spare-cell reports (``decap_report.txt``, ``spare_cell_report.txt``) and
+the MBIST and TAP simulations of the final netlist without delays and with
+the SDF at slow and fast (``netlist_sim_report.txt``). ``HANDOFF_RUN``
+names the run in each report. The LEF, the three Liberty models and the
+pad table are committed under ``views/``, and sign-off checks that they
+equal the ones just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``gregale.gds``
+     - the merged GDS with seal ring and fill
+   * - ``gregale.v``, ``gregale_pg.v``
+     - the final netlist without and with supply connections; both leave
+       out the cells without logic (fill, decap, bond pads, pad-ring
+       corners and fillers)
+   * - ``gregale.lef``
+     - abstract: the die outline, one pin per port with a port on each of
+       its bond pads (TopMetal2), and obstructions over the whole die on
+       every routing layer except TopMetal2 over the bond pads
+   * - ``gregale_<corner>.lib``
+     - timing model of the chip in ``func`` at ``slow_1p08V_125C``,
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (OpenSTA's
+       ``write_timing_model`` on the netlist and that corner's SPEF); its
+       area is the die's
+   * - ``gregale_<corner>.spef``
+     - parasitics at the three corners
+   * - ``gregale_<mode>.sdc``
+     - the ``func``, ``shift`` and ``mbist`` constraints as sign-off reads
+       them, with the files that they source written in place and the
+       clocks propagated
+   * - ``gregale_<corner>.sdf``
+     - delays at slow and fast for the netlist simulations
+   * - ``gregale_pads.rst``
+     - the pad table above
+   * - ``gregale_scan_chains.txt``
+     - the scan chains, each with its scan pins, length and flops in order
+
+The flow extracts parasitics only at slow and fast: one extraction with
+the kit's rules, its capacitance scaled by 1.12 and 0.88. There is no
+typical extraction in the flow, so ``make views`` extracts the final
+database once more with the same rules unscaled, and that SPEF serves the
+typical model. The SRAM's typical Liberty is the kit's own, so no model
+rests on a typical-only SRAM view.
+
+What is not signed off
+----------------------
+
+The chip is not signed off. Sign-off's last verdict on the final layout
+was SIGNOFF OPEN with one item open, routing's ``top_layer``: it counts 75
+nets with shapes above Metal5. Those shapes are the signal ports' own
+pins on their bond pads, on TopMetal2 where the kit's ``bondpad_70x70``
+meets the pad cell's pad pin, and no routed wire. Sign-off cannot tell a
+port's bond-pad pin from routing, so the item stands in
+``signoff/pending`` as a fault of the tool, and the project's layout
+check (``scripts/layout_checks.tcl``, ``signal_layers``) stands in for it.
+That check finds no routed shape of any net above Metal5.
+
+The hand-off simulations with SDF in Icarus apply delays but check no
+setup or hold. Icarus takes neither the kit's timing checks nor its
+conditional delay paths, so both are left out of the models and the SDF
+that it reads, and the timing itself rests on sign-off. The simulation
+report says what else Icarus could not annotate.
+
+Run figures
+-----------
+
+Every figure below comes from run ``rebuild-8`` (``make signoff`` on a
+clean clone of commit 5e1edf4) and its sign-off run ``signoff-7``, unless
+the row says otherwise. A later run replaces this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - sign-off verdict
+     - SIGNOFF OPEN, routing ``top_layer`` open, 28 checks passed
+     - ``signoff-7``
+   * - power at the workload (``test=workload``, 100 Mevents/s, ``func``,
+       slow corner)
+     - 122.2 mW: 70.4 mW on VDD (SRAMs 16.7 mW), 51.8 mW in the pads
+     - ``signoff-7``, power
+   * - static IR drop at the workload, slow corner
+     - VDD 0.821% (8.87 mV), VSS 0.751% (8.11 mV); 1.026% and 0.938% at
+       1.25 times the power, against 2%
+     - ``signoff-7``, ir
+   * - output bus setup and hold margins into 10 pF (``func``)
+     - setup 1.45 ns at slow, hold 0.59 ns at fast
+     - ``signoff-7``, slack
+   * - ``jtag_tdo`` setup margin
+     - 16.8 ns at slow (``shift``)
+     - ``signoff-7``, slack
+   * - ``ev_clk`` skew at the port registers
+     - 0.21 ns at slow (at most 0.5 ns)
+     - ``signoff-7``, clocks
+   * - scan chains
+     - 8 chains of 574 or 575 flops, 4,595 in all; 575 shift cycles a load
+     - ``rebuild-8``, ``scan_chains.txt``
+   * - MBIST run time in simulation of the final netlist
+     - 94.5 us from the request to ``done`` at 115 MHz
+     - ``rebuild-8``, ``scripts/netlist_sim.sh``
+   * - TAP and MBIST simulations of the final netlist (IDCODE, BYPASS, a
+       clean MBIST, a fault planted in SRAM 5, ``rst_n`` in a run)
+     - all pass, without delays and with the SDF at slow and fast
+     - ``make handoff`` on the databases of ``rebuild-8``
+   * - decap cells
+     - 42,781 cells, 527,813 um2, 43.6% of the standard-cell area
+     - ``rebuild-8``, ``scripts/layout_checks.tcl``
+   * - spare-cell reach
+     - 74 groups, every cell within 170.9 um of one (limit 200 um)
+     - ``rebuild-8``, ``scripts/layout_checks.tcl``
+   * - committed views (``views/``): LEF, Liberty models, pad table
+     - written from the final database
+     - ``rebuild-8``, ``make views``
