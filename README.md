@@ -17,76 +17,6 @@ made by `scripts/layout_picture.py`): the top level's routing on Metal2
 TopMetal1 and TopMetal2 straps (grey), with the eight macros, the pads and
 the keep-out in the south-west corner dark.
 
-## Status
-
-**The chip is not signed off.** The one item left open is routing's top
-layer, a 'tool:' row of `signoff/pending` (first item below); only
-SIGNOFF PASS is signed off.
-
-`make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of commit
-5e1edf4 without a stop from synthesis to the routed, filled and merged
-GDS, the whole `signoff run` in `func`, `shift` and `mbist` at every
-corner, and the project's own checks, in 278 minutes (run `rebuild-8`,
-sign-off `signoff-7`, excerpt in `runs/signoff-7.txt`). Its pending list
-was taken forward to commit d3f861e before the sign-off step began (the
-slew row out); no flow stage reads that file. Sign-off gave SIGNOFF OPEN:
-28 checks passed, and the only open item is routing's top layer on its
-'tool:' row. Every own check passed, the make exited 0, and the run's
-`--record` wrote `runs/signoff.csv`.
-
-Run `rebuild-7` (sign-off `signoff-6`, excerpt in `runs/signoff-6.txt`)
-ran the same make, from a clean clone of b4e9daa taken forward to 5e1edf4
-during its first ECO pass, to the same layout figures to the picosecond
-and the same record. Its verdict was SIGNOFF FAIL only because its
-sign-off step had read the pending list of 5e1edf4, whose slew row no
-longer failed (`runs/closure.rst`).
-
-Closed by sign-off in runs `signoff-7` and `signoff-6`: setup and hold in every mode at
-every corner, slew, capacitance and fanout (the miss of `signoff-5`),
-clock slew, IR, LVS (23 of 23), antenna, power, lock, design, size,
-structure, equiv, rtl, crossings, bench (16 of 16), coverage, mutants,
-gatesim (22 of 22), placement, macros, grid, parasitics, corners,
-constrained, exceptions, sdc, DRC (no marker) and goals.
-
-The RTL is frozen at commit c0993ee (`doc/spec.rst`, RTL freeze). The die
-is 2,760 x 2,760 um = 7,617,600 um2, set by the pad ring (53% utilisation
-would give 2,568 um).
-
-What changed since run `signoff-5` is in `runs/closure.rst`: the touch-up
-rounds after the third ECO pass now judge slew and capacitance as
-sign-off does (Liberty's limits, the output pads' board-side pins set
-aside) and swap up the drivers of pins over a limit, and the last passes
-split fanout after hold repair as well as before. The first round sized
-the one buf_4 behind `signoff-5`'s four slow macro BIST pins.
-
-Open:
-
-* Routing top layer: sign-off counts the 75 signal ports' pins on their
-  bond pads (TopMetal2) as signals above Metal5. This row of
-  `signoff/pending` starts with 'tool:'; the project's layout check, which
-  finds no routed shape of any net above Metal5, stands in. Tried again in
-  every sign-off run, `signoff-6` and `signoff-7` among them, unchanged.
-* Global routing ends with 809 overflows (713 on Metal5, over the
-  macros' grid vias; 710 at the first global route), which detailed
-  routing resolves (no marker). Detailed routing starts with them.
-* The scrub's worst-case bound for a fixed-rate input is not proved. The
-  RTL withholds pops only at idle slots, the Murphi model checks a
-  different rule that failed the fetch bench, and the bench shows no
-  entry past 29,961 ticks at one idle slot in 12 (see `murphi/README.rst`).
-* Mutant survivors, in a sign-off run of bench, coverage and mutants on
-  commit 59b37f5 (29 of 30, and 19 of 20 in control logic): the BIST
-  collar's port B register reset (mutant 18) is equivalent, since the
-  register is loaded on every edge and only read two edges after reset
-  at the earliest; the scrub's withholding of a pop (mutant 94) moves
-  outputs by one `ev_clk` cycle without changing a word, which the
-  specification's latency bound does not see. The four that the
-  collision bench kills (27, 93, 103, 109) need its model of a read-write
-  collision (the read returns the inverted old word); the design's own
-  bench with the kit's model does not catch them.
-* The flow's fanout count in the touch-up rounds takes antenna diodes for
-  loads, which sign-off sets aside, so a round can split a net that
-  sign-off would pass (one in `rebuild-7`).
-
 ## Targets and measured results
 
 Figures are sign-off's, from run `signoff-7` on the layout of run
@@ -107,13 +37,101 @@ Figures are sign-off's, from run `signoff-7` on the layout of run
 | Keep-out | 300 um, no cells or routing below TopMetal1 | 0 cells, 0 shapes below TopMetal1 | own layout check, rebuild-3 | met |
 | Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5; pads' port pins on TopMetal2 | own layout check, signoff-2 | met by the own check; sign-off row 'tool:' |
 | Spare cells | every cell within 200 um | 170.9 um worst | own layout check, rebuild-3 | met |
-| Decap | at least 5% of cell area | 1,032,265 um2, 60.2% of the standard-cell area | own layout check, rebuild-3 | met |
+| Decap | at least 5% of cell area | 42,781 cells, 527,813 um2, 43.6% of the standard-cell area | own layout check, rebuild-8 | met |
 | Power | - | 122.2 mW at the workload, slow corner | signoff-7 | - |
 | IR drop | 1.6% at the workload's power, slow corner | 0.821% (8.87 mV at 1.08 V) | signoff-7 | met |
 | Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-7 | met |
 | Clock slew | 150 ps at typical | 99 ps worst | signoff-7 | met |
 | DRC, LVS | no error, no waiver | no marker; LVS clean | signoff-7 | met |
 | GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, rebuild-3 | met |
+
+## Status
+
+**The chip is not signed off.** Only SIGNOFF PASS is signed off, and the
+last whole sign-off gave SIGNOFF OPEN with routing's top layer, a 'tool:'
+row of `signoff/pending`, as its one open item.
+
+Run `rebuild-9`, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+commit 043d718 (the frozen RTL, the fitted layer values and the fanout
+count), was under way when this was written; its stage figures so far
+are in `runs/closure.rst`. Until it gives its verdict, no sign-off figure
+stands for the frozen RTL.
+
+The figures in the table below come from run `rebuild-8` (sign-off
+`signoff-7`, commit 5e1edf4, excerpt in `runs/signoff-7.txt`), which ran
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone without a stop in
+278 minutes, on the RTL before its freeze moved. Sign-off then passed 28
+checks: setup and hold in every mode at every corner, slew, capacitance,
+fanout, clock slew, IR, LVS (23 of 23), antenna, power, lock, design,
+size, structure, equiv, rtl, crossings, bench, coverage, mutants, gatesim,
+placement, macros, grid, parasitics, corners, constrained, exceptions,
+sdc, DRC (no marker) and goals.
+
+The RTL is frozen at commit fbd2f5b (`doc/spec.rst`, RTL freeze). It moved
+from c0993ee for two changes to the scrub, both for review case S1: the
+clear window now starts at 18,432 ticks (was 24,576), since the worst case
+at full rate did not fit the old window, and only an empty slot withholds
+a pop, since a stream dense with configuration words made the input FIFO
+overflow. The die is 2,760 x 2,760 um = 7,617,600 um2, set by the pad
+ring, which is now a locked goal (`die_area_um2`).
+
+Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
+
+* Scrub worst case (S1). The specification derives the bound from the
+  empty slots that a fixed-rate input leaves and the RTL's rule: at most
+  three empty slots per address, 1,539 for a sweep and a clear, 11,922
+  core cycles, so no entry lives past 28,810 ticks, 2,933 ticks inside the
+  window. The Murphi model `scrub_rate.m` checks the slot count and the
+  clear time with the RTL's rule behind a fixed-rate input and a FIFO,
+  both exact. The bench's `scrub_worst` drives the worst stream at full
+  rate for 66,096 ticks (oldest cleared age 28,701 ticks) and
+  `scrub_config` a full-rate stream of events and configuration words (no
+  word lost; 465 lost before the withhold change).
+* Estimated against extracted slack. The platform's layer and via values
+  left global routing's estimate 1.0 to 2.0 ns optimistic on the worst 20
+  paths of `rebuild-8`; the flow now uses values fitted to the extractor,
+  and on the same placement the estimate reads -0.902 ns against -1.007
+  ns extracted.
+* The flow's fanout count leaves antenna diodes out, as sign-off does.
+* Mutants: 29 of 30 and 20 of 20 caught (the withheld-pop mutant 94 is now
+  caught by `scrub_worst`), coverage 99.86% of lines and 99.69% of
+  branches, in a sign-off run of bench, coverage and mutants on the bench
+  of commit 3f3c2a4.
+
+Open:
+
+* Routing top layer: sign-off counts the 75 signal ports' pins on their
+  bond pads (TopMetal2) as signals above Metal5. This row of
+  `signoff/pending` starts with 'tool:'; the project's layout check, which
+  finds no routed shape of any net above Metal5, stands in. Tried again in
+  every sign-off run, unchanged.
+* Global routing ends with overflows over the macros (809 in `rebuild-8`),
+  which detailed routing resolves. The cause is in the router's model: with
+  Metal5 as its top layer, OpenROAD's global router copies each macro's
+  Metal4 obstructions up to Metal5, so it sees almost no Metal5 over the
+  SRAMs, where about half the tracks are free. Lifting the copy ends global
+  routing with no overflow, but detailed routing then did not converge
+  (17 Metal5 shorts after 47 iterations), so the flow keeps the overflow;
+  the record and the trials are in `runs/closure.rst`.
+* Mutant 18 survives: the BIST collar's port B data register has no reset,
+  and its reset value never reaches an output (argued equivalent).
+* The release run of the hand-off (a `make signoff` without `--record`,
+  then `make views` and `make handoff`, on one commit) has not run.
+
+## Hand-off views
+
+`make views` writes into `build/views/`: the merged, filled GDS
+(`gregale.gds`), the final netlist without and with supplies
+(`gregale.v`, `gregale_pg.v`), a LEF abstract with a pin on each bond pad
+(`gregale.lef`), Liberty timing models of the chip in `func` at slow,
+typical and fast (`gregale_<corner>.lib`, each written with only its
+corner loaded), SPEF at the three corners, the SDC of `func`, `shift` and
+`mbist` as sign-off reads them, SDF at slow and fast, the pad table and
+the scan chains. The LEF, the Liberty models and the pad table are
+committed under `views/` (generated, from run `rebuild-8`'s database
+until the next whole run renews them). `make handoff` writes the IR,
+decap and spare-cell reports and the netlist simulations into
+`build/handoff/`. `doc/integration.rst` is for bonding and board layout.
 
 ## Layout of the repository
 
@@ -123,12 +141,13 @@ Figures are sign-off's, from run `signoff-7` on the layout of run
 | `tb/` | self-checking top-level testbench (`gregale_tb`) |
 | `model/` | reference model in Python, its tests, and the vector generator |
 | `tests/` | generated vectors (`tests/cases/`), benches of the project's own checks, and their faulty inputs |
-| `murphi/` | Murphi models of the fetch pipeline and the MBIST handshake |
+| `murphi/` | Murphi models of the fetch pipeline, the scrub at a fixed rate and the MBIST handshake |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages: floorplan, power grid, placement, scan, clock tree, routing, GDS |
 | `scripts/` | the project's own checks (floorplan, layout, GDS, scan shift, four-state reset, netlist MBIST and TAP, latency, IR) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`spec.rst`), interface (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`) |
+| `views/` | the committed hand-off views (LEF, Liberty models, pad table), written by `make views` |
 | `runs/` | the table of runs, run records, the layout picture and report excerpts |
 
 ## Tools
@@ -148,12 +167,15 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make flow-place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make back-gds` | scan, clock tree, routing, the three ECO passes and up to three touch-up rounds on extracted parasitics, fill and the merged GDS after placement |
 | `make signoff` | the whole sign-off on the final database, then the project's own checks |
+| `make views` | the hand-off views into `build/views/` from the final database, each read back by the tool that uses it (also run by `make signoff` before sign-off) |
+| `make handoff` | the hand-off reports into `build/handoff/`: IR, decap, spare cells, and the MBIST and TAP simulations of the final netlist without delays and with SDF at slow and fast |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`, about 16 minutes) passed in a fresh clone of
-commit 5e1edf4 with an empty `HOME` (948 s); later commits change
-documents, run records and the pending list only.
+`make ci` (through `.ci/run`, about 20 minutes) passed in a fresh clone of
+commit 3f3c2a4 with an empty `HOME` on three cores (1,176 s); later
+commits change the hand-off scripts and views, documents and run
+records, which `make ci` does not run.
 
 `build/` is a scratch folder. Long runs are kept outside the checkout by
 making it a link to a folder under `/var/cache`.
