@@ -478,7 +478,19 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/${eco_out}_congestion.rpt
+
+# Metal5 over the macros, as in the routing stage
+set_routing_layers -signal [flow_setting MIN_ROUTING_LAYER]-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+    set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.35
+  }
+}
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/${eco_out}_congestion.rpt
+set_signal_layers
 detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1
 puts "timing ECO [expr { [clock seconds] - $start }] s"
 

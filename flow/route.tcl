@@ -49,16 +49,31 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
 # Metal5 over the macros
-# The macro grids' via stacks stand on Metal5 over each macro in columns
-# every 55 um, 4.4 um tall every 17 um. Global routing reads each gcell
-# that holds one as full, although the tracks between the stacks are
-# free, and nets from the macro channels have to cross there. About 1,200
-# such overflows stay whatever the iterations (50 took 23 minutes and an
-# incremental reroute over half an hour), and closing Metal5 over the
-# macros only raised them. Global routing is therefore left with them
-# after a few iterations, the design is routed again in full after each
-# change rather than incrementally, and detailed routing, which sees the
-# tracks, resolves them.
+# With Metal5 as its top layer, the global router copies every Metal4
+# obstruction of a macro up to Metal5. The SRAM's Metal4 obstructions are
+# strips across the whole macro, so the router saw next to no Metal5 there
+# and left some 800 overflows. Global routing therefore runs up to
+# TopMetal1, given no capacity, which ends the copy, and Metal5 is the top
+# layer again once global routing is done.
+#
+# A net that crosses a macro on Metal5 cannot change track there, since no
+# other layer is free over the macro. Only the tracks that pass clear of
+# the macro grid's via stacks across the whole macro are of use, 8.3 of a
+# gcell row's 17 on average, while the router counts the stacks gcell by
+# gcell and offers 12.7 outside their columns. It put more crossing nets on
+# 12 rows than they have clear tracks, and detailed routing kept 17 Metal5
+# shorts after 45 iterations. Metal5 over each macro therefore keeps 65% of
+# the router's figure, and global routing gets 20 rounds rather than 5 to
+# end without overflow (about a minute each).
+set_routing_layers -signal [flow_setting MIN_ROUTING_LAYER]-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+    set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.35
+  }
+}
 
 # Diodes at the output pads
 # The output pad's LEF gives its core-side input (c2p) no gate area, so
@@ -89,7 +104,7 @@ detailed_placement
 puts "antenna diodes at output pads: $pad_diodes"
 
 set start [clock seconds]
-global_route -congestion_iterations 5 -allow_congestion -verbose
+global_route -congestion_iterations 20 -allow_congestion -verbose
 puts "global route [expr { [clock seconds] - $start }] s"
 
 estimate_parasitics -global_routing
@@ -101,7 +116,7 @@ hold_nets 1 0
 repair_design
 puts "fanout split: [split_fanout 8 route_fanout_split] buffers"
 detailed_placement
-global_route -congestion_iterations 5 -allow_congestion
+global_route -congestion_iterations 20 -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
@@ -120,15 +135,16 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 detailed_placement
-global_route -congestion_iterations 5 -allow_congestion
+global_route -congestion_iterations 20 -allow_congestion
 
 # A second round, since rerouting in full moves some nets again
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 detailed_placement
-global_route -congestion_iterations 5 -congestion_report_file $report_dir/5_route_congestion.rpt \
+global_route -congestion_iterations 20 -congestion_report_file $report_dir/5_route_congestion.rpt \
   -allow_congestion -verbose
+set_signal_layers
 hold_nets 0 0
 puts "repair [expr { [clock seconds] - $start }] s"
 estimate_parasitics -global_routing

@@ -544,8 +544,47 @@ over the macros as wholly free, while the via-stack columns block about
 half of it, and detailed routing did not converge: 510 markers at
 iteration 4 against 10 before, and 17 Metal5 shorts left when the trial
 was stopped at iteration 47 (``rebuild-8`` reached none at iteration 20).
-So the lift is not in the flow, and global routing still ends with its
-overflows, which detailed routing resolves. A trial that also states the
-real Metal5 capacity over the macros to the router (a region adjustment
-from the free tracks above) is under way; until it routes clean this item
-stays listed.
+So the lift alone is not enough. A net that crosses a macro on Metal5
+cannot change track there, since Metal4 is blocked and TopMetal1 has no
+capacity, so only the tracks that pass clear of every via stack across
+the whole macro are of use: 6,464 of 13,168, or 8.26 per gcell row on
+average (4 at least). With the lift, the router counts the stacks gcell by
+gcell and offers 12.7 tracks outside their columns, and it put more
+whole-macro crossings on 12 rows than they have clear tracks (22 nets too
+many), after the first and the last global route alike. So Metal5 over
+each macro now keeps 8.26 / 12.7 = 65% of the router's figure (a region
+adjustment of 0.35), and global routing gets 20 congestion rounds rather
+than 5. Trials from ``rebuild-8``'s clock-tree database, 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing
+     - Overflow (M2/M3/M4/M5), first route
+     - Wirelength (um)
+     - Detailed routing
+   * - as the flow ran it in ``rebuild-8``
+     - 2/7/81/605
+     - 4,405,802
+     - no marker at iteration 21 (8 threads)
+   * - lift, 20 rounds
+     - none at the last route
+     - 4,176,849
+     - 373 markers at iteration 16, about 360 Metal5 shorts from
+       iteration 2 on; stopped
+   * - lift, Metal5 at 65% over the macros, 20 rounds
+     - none at the last route
+     - 4,202,928
+     - 15,851, 3,255, 2,771, 47, 5, 2, 2 and no marker at iteration 7
+       (3,643 s)
+
+Cutting Metal5 by a flat amount per gcell row, or drawing the via-stack
+shadows across each macro as Metal5 obstructions, overshot (22 and 109
+overflows). With the chosen settings repair at global route reached
++0.041 ns at slow and the routed wirelength fell from 3,491,720 to
+3,294,480 um. The ECO's global routing takes the same settings; it was
+tried only up to its global route (no error, Metal2 to Metal5 again after
+it). The change (commit after run ``rebuild-9`` began) has not yet been
+through antenna repair, the ECO passes and sign-off in a whole run. The
+0.35 follows from this floorplan and grid and must be worked out again if
+either changes.
