@@ -189,3 +189,15 @@ top = "gregale_tb"
 files = ["tb/gregale_tb_model.sv", "tb/gregale_tb.sv", "tb/gregale_tb_collisions.sv"]
 plusargs = ["+test=neighbours +collisions", "+test=random +collisions", "+test=scrub +collisions", "+test=scrub_clear +collisions",
             "+test=mbist +collisions", "+test=scrub_worst +collisions", "+test=scrub_config +collisions"]
+
+# Hand-off views, written by make views from the final database; the
+# committed copies must equal the ones just built
+[[rebuilt]]
+committed = "views/gregale.lef"
+built = "build/views/gregale.lef"
+[[rebuilt]]
+committed = "views/gregale_*.lib"
+built = "build/views/gregale_*.lib"
+[[rebuilt]]
+committed = "views/gregale_pads.rst"
+built = "build/views/gregale_pads.rst"
