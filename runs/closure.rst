@@ -588,3 +588,62 @@ it). The change (commit after run ``rebuild-9`` began) has not yet been
 through antenna repair, the ECO passes and sign-off in a whole run. The
 0.35 follows from this floorplan and grid and must be worked out again if
 either changes.
+
+Run rebuild-9
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 043d718:
+the RTL frozen at fbd2f5b (the two scrub changes of review case S1), the
+layer and via values fitted to the extractor, and the fanout count without
+antenna diodes. It ran without a stop from synthesis to the own checks in
+276 minutes (05:34 to 10:10 on 8 flow threads, while helpers' trials ran
+beside it). Global routing is still the old one here (commit d04010d came
+later).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at slow (ns)
+     - Note
+   * - clock tree
+     - -0.039
+     - hold +0.030 at fast, test mode +0.030
+   * - global route, estimated
+     - -1.334, then +0.010 after repair
+     - 841 overflows first, 872 last (``rebuild-8``: +0.066 estimated)
+   * - first extraction
+     - -0.388 (one endpoint)
+     - ``rebuild-8``: -1.007, TNS -20.187
+   * - ECO pass 1
+     - -0.185
+     - detailed routing took 46 iterations; one antenna net left after two rounds
+   * - ECO pass 2
+     - +0.238
+     - no antenna net left
+   * - ECO pass 3
+     - +0.230
+     -
+   * - touch-up round 1
+     - +0.230
+     - 8 pins over a slew or capacitance limit (macro BIST address pins), 2 drivers sized; 1 clock pin over 150 ps buffered
+   * - touch-up rounds 2 and 3
+     - +0.230
+     - all met, written unchanged
+
+The route stage's own look at the output bus found two bits a little under
+the 0.5 ns of fixed delay at fast on its single-corner extraction
+(``out_data[30]`` 0.484 ns, ``out_data[3]`` 0.489 ns; none in
+``rebuild-8``). Sign-off times the bus one corner at a time and passed
+hold on every output in ``func`` and ``shift``, so the margin held, but the
+review's 0.5 ns (finding 9) is not met on those two bits by that measure.
+
+Its sign-off step (``signoff-8``, excerpt in ``signoff-8.txt``) gave
+SIGNOFF OPEN: 28 checks passed, setup +0.230 ns at slow and hold +0.045 ns
+at fast in every mode, clock slew 109.3 ps at typical, IR 0.786% on VDD
+and 0.660% on VSS, power 122.6 mW, DRC with no marker (96 minutes), LVS 23
+of 23, and goals with the locked ``die_area_um2``. The one open item is
+routing's top layer on its 'tool:' row. Every own check passed (decap
+49.10%, spare reach 168.3 um, IR 0.786%), and the record was written.
+``make views`` on its final database then built and read back every view;
+the committed LEF, Liberty models and pad table come from it.

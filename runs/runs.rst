@@ -219,3 +219,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - 682,942
      - ``closure.rst``, ``signoff-7.txt``
+   * - rebuild-9 / signoff-8
+     - clean clone of 043d718 (frozen RTL fbd2f5b, fitted layer values), ``make signoff``
+     - final GDS, whole sign-off (SIGNOFF OPEN), own checks
+     - +0.230 (sign-off)
+     - 0
+     - met in every mode (+0.045 at fast)
+     - 841 first, 872 last; resolved by detailed routing
+     - none
+     - 682,556
+     - ``closure.rst``, ``signoff-8.txt``

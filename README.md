@@ -11,7 +11,7 @@ level, `gregale`, on IHP SG13G2 at 115 MHz: eight two-port 512 x 32 SRAMs,
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of run `rebuild-7` (`runs/routed.png`,
+The picture is the final layout of run `rebuild-9` (`runs/routed.png`,
 made by `scripts/layout_picture.py`): the top level's routing on Metal2
 (blue), Metal3 (green), Metal4 (yellow) and Metal5 (red) and the grid's
 TopMetal1 and TopMetal2 straps (grey), with the eight macros, the pads and
@@ -19,30 +19,30 @@ the keep-out in the south-west corner dark.
 
 ## Targets and measured results
 
-Figures are sign-off's, from run `signoff-7` on the layout of run
-`rebuild-8` (commit 5e1edf4), unless the row names another run; run
-`signoff-6` gave the same figures on run `rebuild-7`'s layout. Bench figures are from sign-off's
+Figures are sign-off's, from run `signoff-8` on the layout of run
+`rebuild-9` (`make signoff` in a clean clone of commit 043d718, the frozen
+RTL), unless the row names another run. Bench figures are from sign-off's
 `bench` check on the RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.120 ns at slow in `func`; met in every mode at every corner | signoff-7 | met |
-| Hold | met at every corner | +0.062 (fast) ns worst; met in every mode at every corner | signoff-7 | met |
+| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.230 ns at slow in `func`; met in every mode at every corner | signoff-8 | met |
+| Hold | met at every corner | +0.045 ns worst (fast); met in every mode at every corner | signoff-8 | met |
 | Throughput | 1 event per core cycle (at least 0.9995) | 1.000 output words per core cycle | bench `test=saturate` | met on RTL |
 | Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload` | met on RTL; the final netlist passes the same run (gatesim) |
 | Latency | at most 12 core cycles | 10 cycles for every word | `make own-latency`, rebuild-3 | met |
 | Logic cells | about 31,000 | 31,402 at `KERNEL_BINS` = 17; 30,771 in sign-off's count | synth-17, signoff-2 | met |
-| Die | square; 53% or the pad ring | 2,760 um square, set by the pad ring; core 2.0 mm; utilisation 47.3% | signoff-2 | met |
+| Die | square; 53% or the pad ring; locked goal 7,617,600 um2 | 2,760 um square = 7,617,600 um2, set by the pad ring; core 2.0 mm | signoff-8 (goals) | met |
 | Pads | 95, by side and half | 95; sides and halves as specified | floorplan check | met |
 | Keep-out | 300 um, no cells or routing below TopMetal1 | 0 cells, 0 shapes below TopMetal1 | own layout check, rebuild-3 | met |
 | Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5; pads' port pins on TopMetal2 | own layout check, signoff-2 | met by the own check; sign-off row 'tool:' |
-| Spare cells | every cell within 200 um | 170.9 um worst | own layout check, rebuild-3 | met |
-| Decap | at least 5% of cell area | 42,781 cells, 527,813 um2, 43.6% of the standard-cell area | own layout check, rebuild-8 | met |
-| Power | - | 122.2 mW at the workload, slow corner | signoff-7 | - |
-| IR drop | 1.6% at the workload's power, slow corner | 0.821% (8.87 mV at 1.08 V) | signoff-7 | met |
-| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-7 | met |
-| Clock slew | 150 ps at typical | 99 ps worst | signoff-7 | met |
-| DRC, LVS | no error, no waiver | no marker; LVS clean | signoff-7 | met |
+| Spare cells | every cell within 200 um | 168.3 um worst | own layout check, rebuild-9 | met |
+| Decap | at least 5% of cell area | 53,322 cells, 658,355 um2, 49.1% of the standard-cell area | own layout check, rebuild-9 | met |
+| Power | - | 122.6 mW at the workload, slow corner | signoff-8 | - |
+| IR drop | 1.6% at the workload's power, slow corner | VDD 0.786% (8.49 mV at 1.08 V), VSS 0.660% | signoff-8 | met |
+| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-8 | met |
+| Clock slew | 150 ps at typical | 109.3 ps worst | signoff-8 | met |
+| DRC, LVS | no error, no waiver | no marker; LVS 23 of 23 | signoff-8 | met |
 | GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, rebuild-3 | met |
 
 ## Status
@@ -51,29 +51,24 @@ Figures are sign-off's, from run `signoff-7` on the layout of run
 last whole sign-off gave SIGNOFF OPEN with routing's top layer, a 'tool:'
 row of `signoff/pending`, as its one open item.
 
-Run `rebuild-9`, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-commit 043d718 (the frozen RTL, the fitted layer values and the fanout
-count), was under way when this was written; its stage figures so far
-are in `runs/closure.rst`. Until it gives its verdict, no sign-off figure
-stands for the frozen RTL.
+Run `rebuild-9` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of commit 043d718 (the frozen RTL, the fitted layer values and the
+fanout count) without a stop, from synthesis to the verdict and the own
+checks, in 276 minutes (sign-off `signoff-8`, excerpt in
+`runs/signoff-8.txt`, record in `runs/signoff.csv`). Sign-off gave
+SIGNOFF OPEN: 28 checks passed, among them setup (+0.230 ns at slow) and
+hold (+0.045 ns at fast) in every mode at every corner, electrical, clock
+slew, IR (0.786%), LVS, DRC with no marker, bench, coverage, mutants,
+gatesim and goals with `die_area_um2`; the one open item is routing's top
+layer on its 'tool:' row. Every own check passed. With the fitted layer
+values its first extraction measured -0.388 ns (`rebuild-8`: -1.007 ns),
+and the ECO's second pass met timing.
 
-The figures in the table below come from run `rebuild-8` (sign-off
-`signoff-7`, commit 5e1edf4, excerpt in `runs/signoff-7.txt`), which ran
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone without a stop in
-278 minutes, on the RTL before its freeze moved. Sign-off then passed 28
-checks: setup and hold in every mode at every corner, slew, capacitance,
-fanout, clock slew, IR, LVS (23 of 23), antenna, power, lock, design,
-size, structure, equiv, rtl, crossings, bench, coverage, mutants, gatesim,
-placement, macros, grid, parasitics, corners, constrained, exceptions,
-sdc, DRC (no marker) and goals.
-
-The RTL is frozen at commit fbd2f5b (`doc/spec.rst`, RTL freeze). It moved
-from c0993ee for two changes to the scrub, both for review case S1: the
-clear window now starts at 18,432 ticks (was 24,576), since the worst case
-at full rate did not fit the old window, and only an empty slot withholds
-a pop, since a stream dense with configuration words made the input FIFO
-overflow. The die is 2,760 x 2,760 um = 7,617,600 um2, set by the pad
-ring, which is now a locked goal (`die_area_um2`).
+Commits after 043d718 change the bench (`scrub_config`, the scrub case),
+the hand-off scripts and views, documents, and global routing (d04010d,
+below), which that run does not include. The committed hand-off views
+come from `rebuild-9`'s database, so the next whole run on the changed
+flow must renew them.
 
 Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
 
@@ -105,18 +100,21 @@ Open:
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
   every sign-off run, unchanged.
-* Global routing ends with overflows over the macros (809 in `rebuild-8`),
-  which detailed routing resolves. The cause is in the router's model: with
-  Metal5 as its top layer, OpenROAD's global router copies each macro's
-  Metal4 obstructions up to Metal5, so it sees almost no Metal5 over the
-  SRAMs, where about half the tracks are free. Lifting the copy ends global
-  routing with no overflow, but detailed routing then did not converge
-  (17 Metal5 shorts after 47 iterations), so the flow keeps the overflow;
-  the record and the trials are in `runs/closure.rst`.
+* Global routing over the macros. In `rebuild-9` it still ended with 872
+  overflows (841 at the first route), which detailed routing resolved.
+  The cause is in the router's model: with Metal5 as its top layer,
+  OpenROAD's global router copies each macro's Metal4 obstructions up to
+  Metal5. Commit d04010d ends the copy (TopMetal1 as a top layer with no
+  capacity) and keeps 65% of Metal5 over the macros, where only the tracks
+  clear of the grid's via stacks can cross; in a trial from `rebuild-8`'s
+  clock-tree database global routing ended with no overflow and detailed
+  routing with no marker at iteration 7 (`runs/closure.rst`). It has not
+  yet been through a whole run.
 * Mutant 18 survives: the BIST collar's port B data register has no reset,
   and its reset value never reaches an output (argued equivalent).
-* The release run of the hand-off (a `make signoff` without `--record`,
-  then `make views` and `make handoff`, on one commit) has not run.
+* One whole run on the final flow (with d04010d) is still to come, and
+  after it the release run of the hand-off (a `make signoff` without
+  `--record`, then `make handoff`, on one commit).
 
 ## Hand-off views
 
@@ -128,8 +126,9 @@ typical and fast (`gregale_<corner>.lib`, each written with only its
 corner loaded), SPEF at the three corners, the SDC of `func`, `shift` and
 `mbist` as sign-off reads them, SDF at slow and fast, the pad table and
 the scan chains. The LEF, the Liberty models and the pad table are
-committed under `views/` (generated, from run `rebuild-8`'s database
-until the next whole run renews them). `make handoff` writes the IR,
+committed under `views/` (generated by `make views` from run
+`rebuild-9`'s database), and sign-off's `rebuilt` check holds them equal
+to the ones that a run builds. `make handoff` writes the IR,
 decap and spare-cell reports and the netlist simulations into
 `build/handoff/`. `doc/integration.rst` is for bonding and board layout.
 
