@@ -156,7 +156,7 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        ``signoff-1``: met. Run ``signoff-2``: setup met; hold missed from
        ``scan_en`` to the scan-enable pins (-0.387 ns at slow), which the
        ECO's third pass and the touch-up rounds repair in shift-mode
-       timing. Runs ``signoff-3`` to ``signoff-6``: met
+       timing. Runs ``signoff-3`` to ``signoff-8``: met
    * - S3
      - Changes of the macros' BIST enables are never timed at 115 MHz.
      - serious

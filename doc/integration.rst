@@ -297,7 +297,7 @@ Process monitor keep-out
 
 A 300 x 300 um square at the south-west corner of the core is kept free
 for a process monitor that product engineering places at tapeout. In the
-final database of run ``rebuild-8`` it runs from (380.2, 381.8) to
+final database of run ``rebuild-9`` it runs from (380.2, 381.8) to
 (680.2, 681.8) um from the die origin. It holds no cell, no fill below
 TopMetal1 and no routing on Metal1 to Metal5, and the core grid crosses it
 only on TopMetal1 and TopMetal2.
@@ -380,9 +380,10 @@ report says what else Icarus could not annotate.
 Run figures
 -----------
 
-Every figure below comes from run ``rebuild-8`` (``make signoff`` on a
-clean clone of commit 5e1edf4) and its sign-off run ``signoff-7``, unless
-the row says otherwise. A later run replaces this table.
+Every figure below comes from run ``rebuild-9`` (``make signoff`` on a
+clean clone of commit 043d718, the frozen RTL) and its sign-off run
+``signoff-8``, unless the row says otherwise. A later run replaces this
+table.
 
 .. list-table::
    :header-rows: 1
@@ -392,40 +393,40 @@ the row says otherwise. A later run replaces this table.
      - Source
    * - sign-off verdict
      - SIGNOFF OPEN, routing ``top_layer`` open, 28 checks passed
-     - ``signoff-7``
+     - ``signoff-8``
    * - power at the workload (``test=workload``, 100 Mevents/s, ``func``,
        slow corner)
-     - 122.2 mW: 70.4 mW on VDD (SRAMs 16.7 mW), 51.8 mW in the pads
-     - ``signoff-7``, power
+     - 122.6 mW
+     - ``signoff-8``, power
    * - static IR drop at the workload, slow corner
-     - VDD 0.821% (8.87 mV), VSS 0.751% (8.11 mV); 1.026% and 0.938% at
-       1.25 times the power, against 2%
-     - ``signoff-7``, ir
-   * - output bus setup and hold margins into 10 pF (``func``)
-     - setup 1.45 ns at slow, hold 0.59 ns at fast
-     - ``signoff-7``, slack
-   * - ``jtag_tdo`` setup margin
-     - 16.8 ns at slow (``shift``)
-     - ``signoff-7``, slack
+     - VDD 0.786% (8.49 mV), VSS 0.660% (7.12 mV), against 1.6% (2% at
+       1.25 times the power)
+     - ``signoff-8``, ir
    * - ``ev_clk`` skew at the port registers
-     - 0.21 ns at slow (at most 0.5 ns)
-     - ``signoff-7``, clocks
-   * - scan chains
-     - 8 chains of 574 or 575 flops, 4,595 in all; 575 shift cycles a load
-     - ``rebuild-8``, ``scan_chains.txt``
-   * - MBIST run time in simulation of the final netlist
-     - 94.5 us from the request to ``done`` at 115 MHz
-     - ``rebuild-8``, ``scripts/netlist_sim.sh``
-   * - TAP and MBIST simulations of the final netlist (IDCODE, BYPASS, a
-       clean MBIST, a fault planted in SRAM 5, ``rst_n`` in a run)
-     - all pass, without delays and with the SDF at slow and fast
-     - ``make handoff`` on the databases of ``rebuild-8``
+     - 0.25 ns at slow (at most 0.5 ns)
+     - ``signoff-8``, clocks
+   * - clock slew
+     - 109.3 ps worst at typical (at most 150 ps)
+     - ``signoff-8``, clocks
    * - decap cells
-     - 42,781 cells, 527,813 um2, 43.6% of the standard-cell area
-     - ``rebuild-8``, ``scripts/layout_checks.tcl``
+     - 53,322 cells, 658,355 um2, 49.1% of the standard-cell area
+     - ``rebuild-9``, ``scripts/layout_checks.tcl``
    * - spare-cell reach
-     - 74 groups, every cell within 170.9 um of one (limit 200 um)
-     - ``rebuild-8``, ``scripts/layout_checks.tcl``
+     - 74 groups, every cell within 168.3 um of one (limit 200 um)
+     - ``rebuild-9``, ``scripts/layout_checks.tcl``
+   * - TAP and MBIST on the final netlist without delays (IDCODE, BYPASS,
+       MBIST with a fault planted in SRAM 5)
+     - pass
+     - ``rebuild-9``, own checks
+   * - output bus setup and hold margins into 10 pF, ``jtag_tdo`` margin,
+       MBIST run time, and the SDF simulations of ``make handoff``
+     - 1.45 ns setup at slow and 0.59 ns hold at fast; 16.8 ns; 94.5 us;
+       all pass without delays and with the SDF at slow and fast
+     - ``rebuild-8`` and ``signoff-7`` (commit 5e1edf4, RTL before the
+       freeze moved); ``make handoff`` has not run on ``rebuild-9``
+   * - scan chains
+     - 8 chains of 573 to 576 flops, 4,595 in all; 576 shift cycles a load
+     - ``rebuild-9``, ``scan_chains.txt`` and the own scan check
    * - committed views (``views/``): LEF, Liberty models, pad table
      - written from the final database
-     - ``rebuild-8``, ``make views``
+     - ``rebuild-9``, ``make views``
