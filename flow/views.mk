@@ -71,7 +71,7 @@ views:
 
 # Hand-off reports
 # Every report is written, whatever the ones before it gave.
-HANDOFF_REPORTS = handoff-ir handoff-layout handoff-sim
+HANDOFF_REPORTS = handoff-ir handoff-layout handoff-pads handoff-sim
 .PHONY: $(HANDOFF_REPORTS)
 
 handoff:
@@ -101,6 +101,22 @@ handoff-layout:
 	  REPORT_DIR=$(HANDOFF_OUT) RUN='$(HANDOFF_RUN)' \
 	  $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit scripts/layout_report.tcl > $(HANDOFF_OUT)/logs/layout_report.log 2>&1; \
 	  status=$$?; grep -E '^(layout-report|FAIL)' $(HANDOFF_OUT)/logs/layout_report.log; exit $$status
+
+# Interface timing at the pads from the views, one corner a session
+handoff-pads:
+	@{ echo "Interface timing of gregale at its pads, run $(HANDOFF_RUN)"; \
+	  echo "OpenSTA on the hand-off views (final netlist, each corner's SPEF, the func SDC), written by scripts/pad_timing.tcl."; \
+	  echo "Inputs as driven by the SDC's driving cell; outputs into 10 pF. Sign-off's own slack figures are in its report."; } \
+	  > $(HANDOFF_OUT)/pad_timing_report.txt
+	@status=0; \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  cd $(VIEWS_ROOT) && VIEWS_DIR=$(VIEWS_OUT) PAD_CORNER=$$corner \
+	    $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/pad_timing.tcl > $(HANDOFF_OUT)/logs/pad_timing_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -v '^Warning' $(HANDOFF_OUT)/logs/pad_timing_$$corner.log >> $(HANDOFF_OUT)/pad_timing_report.txt; \
+	  grep -E '^(PASS|FAIL) pad_timing' $(HANDOFF_OUT)/logs/pad_timing_$$corner.log \
+	    || { echo "FAIL pad_timing: $$corner gave no verdict"; status=1; }; \
+	done; exit $$status
 
 # TAP and MBIST on the hand-off netlist, without delays and with the SDF
 handoff-sim:

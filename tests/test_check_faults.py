@@ -90,3 +90,21 @@ def test_scan_missing_chain_list():
     status, output = run(["scripts/scan_shift.sh", str(CASES / "bad_gregale.v"), str(CASES / "no_such_chains.txt")])
     assert status != 0
     assert "FAIL scan-shift: chain list" in output
+
+
+def test_pad_timing_constraint_changed(tmp_path):
+    (tmp_path / "gregale_func.sdc").write_text((CASES / "bad_pad_timing.sdc").read_text())
+    status, output = run(["sta", "-no_init", "-no_splash", "-exit", "scripts/pad_timing.tcl"],
+                         VIEWS_DIR=str(tmp_path), PAD_CORNER="slow_1p08V_125C")
+    assert status != 0
+    assert "the SDC has no line 'set_input_delay -clock ev_clk -max 4.5 $event_inputs'" in output
+    assert "FAIL pad_timing: slow_1p08V_125C, 1 constraint lines not as expected" in output
+
+
+def test_pad_timing_missing_netlist(tmp_path):
+    sdc = (ROOT / "constraints/functional_clocks.sdc").read_text()
+    (tmp_path / "gregale_func.sdc").write_text(sdc)
+    status, output = run(["sta", "-no_init", "-no_splash", "-exit", "scripts/pad_timing.tcl"],
+                         VIEWS_DIR=str(tmp_path), PAD_CORNER="slow_1p08V_125C")
+    assert status != 0
+    assert "FAIL pad_timing: slow_1p08V_125C, the views cannot be read" in output
