@@ -17,7 +17,7 @@ all: flow-place
 
 # CI
 # The checks that run on every landing, in the order of their cost.
-ci: model-test test flow-place early check-floorplan
+ci: model-test own-check-faults test flow-place early check-floorplan
 
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function

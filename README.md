@@ -162,7 +162,7 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, each own check on its faulty input (`own-check-faults`), sign-off of design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make flow-place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make back-gds` | scan, clock tree, routing, the three ECO passes and up to three touch-up rounds on extracted parasitics, fill and the merged GDS after placement |
 | `make signoff` | the whole sign-off on the final database, then the project's own checks |
