@@ -187,7 +187,7 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - Murphi handshake model; bench ``test=mbist`` (``rst_n`` during a
        run)
 
-The reviewers also found no fault in the bank and address mapping, the
+The review also found no fault in the bank and address mapping, the
 six-bank window, forwarding for events one, two and three slots apart,
 output order and rate, the 10-cycle latency, the 512-cycle map clear, the
 macro read path, the resolve loop, the kernel lookups, input-bus hold,

@@ -13,8 +13,8 @@ pad) ran at ``KERNEL_BINS`` = 32, the plan's starting value. Sign-off's
 
 That is 41% over the 31,000 cells of the plan. Binning is most of the score
 pipeline (nine differences against ``KERNEL_BINS`` - 1 edges each), and the
-kernels and histogram scale with it too. We synthesised 16, 17 and 18 bins
-and counted the same way (sign-off's count for 16, the same filter on
+kernels and histogram scale with it too. Synthesis ran with 16, 17 and 18 bins,
+each counted the same way (sign-off's count for 16, the same filter on
 Yosys's statistics for 17 and 18, which gives 30,446 for 16 as well):
 
 .. list-table::
