@@ -42,7 +42,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - The time base crosses whole under a request and acknowledge
        handshake; the scrub clears only ages 18,432 to 31,743.
      - Bench ``test=time`` (disorder within 1,024 ticks, idle gap across
-       2^14); sign-off ``crossings`` (14 of 14 in run ``signoff-1``)
+       2^14); sign-off ``crossings`` (14 of 14 in runs ``signoff-1``,
+       ``signoff-8`` and ``signoff-9``)
    * - 4
      - MBIST entry raises the BIST enable while events still access the
        macros; at exit the map holds March data as live entries.
@@ -81,9 +82,10 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - TDO is launched on the rising edge; the interface specification
        records the departure.
      - Sign-off timing of ``jtag_tdo`` in every mode; bench ``test=tap``;
-       TAP simulation on the final netlist. Runs ``signoff-1`` and
-       ``signoff-2``: met in every mode; the own netlist simulation passes
-       on the final netlist
+       TAP simulation on the final netlist. Runs ``signoff-1``,
+       ``signoff-2`` and ``signoff-9``: met in every mode (``signoff-9``:
+       +16.727 ns at slow); the own netlist simulation passes on the
+       final netlist
    * - 9
      - Into 10 pF at the fast corner a falling output bit beats a rising
        ``out_clk`` by about 0.4 ns.
@@ -91,8 +93,15 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - At least 0.5 ns of fixed delay at the fast corner on every output
        data bit, scan outputs included.
      - Sign-off hold on ``out_data`` and ``out_valid`` at the fast corner
-       in ``func`` and ``shift``. Runs ``signoff-1`` and ``signoff-2``: no
-       output bit misses hold in any mode at any corner
+       in ``func`` and ``shift``. Runs ``signoff-1``, ``signoff-2``,
+       ``signoff-8`` and ``signoff-9``: no output bit misses hold in any
+       mode at any corner (``signoff-9``: +0.547 ns at fast). The route
+       stage's measure of the fixed delay finds two bits under 0.5 ns in
+       ``rebuild-9`` and ``rebuild-10`` (``out_data[30]`` 0.484 ns,
+       ``out_data[3]`` 0.488 ns): the delay cells go in at the clock tree
+       on placement estimates and nothing adds to them after routing, so
+       the fix's 0.5 ns is not met on those two bits (open, in the
+       README), while the hold that it protects is met
    * - 10
      - Macro input hold of 0.85 to 1.0 ns at the slow corner is not
        budgeted.
@@ -101,7 +110,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        wire, with up to 2,000 delay cells budgeted.
      - Hold at both corners after the clock tree; delay-cell count in
        ``runs/``. Run ``signoff-1``: hold met everywhere, with 704 delay
-       cells in the final netlist of run ``rebuild-2``
+       cells in the final netlist of run ``rebuild-2``. Run ``signoff-9``:
+       hold met everywhere (+0.071 ns at fast, +0.242 ns at slow)
    * - 11
      - A cell between the keep-out and the south macro row is 545 um from
        the nearest spare-cell group.
@@ -109,7 +119,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - At least two groups in every macro channel and in the keep-out
        strip.
      - Spare-cell reach script on the placed and final layout. Run
-       ``rebuild-2``: 170.9 um worst, no cell beyond 200 um
+       ``rebuild-2``: 170.9 um worst; run ``rebuild-10``: 168.3 um worst,
+       no cell beyond 200 um
    * - 12
      - IR drop judged at the typical corner passes a grid that fails at
        the slow corner.
@@ -117,7 +128,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - Power and IR are judged at ``slow_1p08V_125C`` with the 1.6% limit.
      - Sign-off ``ir`` on the final layout. Run ``signoff-1``: failed,
        VDD 9.80% at slow, from rows under Metal5 stripes fed at one point
-       (``runs/closure.rst``). Run ``signoff-2``, grid without them: 0.813%
+       (``runs/closure.rst``). Run ``signoff-2``, grid without them: 0.813%;
+       run ``signoff-9``: 0.778%
    * - 13
      - VDD reaches a turned macro only through its middle straps when a
        TopMetal1 stripe misses the 47 um band at the pin edge.
@@ -125,8 +137,9 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - A macro grid for each orientation with a VDD stripe inside that
        band.
      - Grid check that every macro VDD shape has a via from the grid
-       (``make own-layout``). Run ``rebuild-2``: all 576 macro supply
-       shapes have a via; sign-off ``grid`` passes in run ``signoff-1``
+       (``make own-layout``). Runs ``rebuild-2`` and ``rebuild-10``: all 576
+       macro supply shapes have a via; sign-off ``grid`` passes in runs
+       ``signoff-1`` and ``signoff-9``
    * - S1
      - A pixel that fires in every event slot makes every scrub visit of
        its word collide with a write-back, so its quiet neighbour in the
@@ -156,7 +169,7 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        ``signoff-1``: met. Run ``signoff-2``: setup met; hold missed from
        ``scan_en`` to the scan-enable pins (-0.387 ns at slow), which the
        ECO's third pass and the touch-up rounds repair in shift-mode
-       timing. Runs ``signoff-3`` to ``signoff-8``: met
+       timing. Runs ``signoff-3`` to ``signoff-9``: met
    * - S3
      - Changes of the macros' BIST enables are never timed at 115 MHz.
      - serious
@@ -169,7 +182,7 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        macro at 5.0 ns (``constraints/functional_clocks.sdc``, func and
        mbist), which leaves 3.7 ns of the period for the controls' 0.86 ns
        setup, the tree's spread and the uncertainty; sign-off ``slack``
-       times the bound (met in run ``signoff-1``). The assertions in ``gregale_map_bank`` check the
+       times the bound (met in runs ``signoff-1`` and ``signoff-9``). The assertions in ``gregale_map_bank`` check the
        idle cycles around each change in every bench run.
    * - S4
      - Words arriving during MBIST are both held in the FIFO and said to

@@ -112,7 +112,8 @@ takes its extra transition time out of the window.
 The output bus is timed against ``out_clk`` at its own pad, not against
 ``ev_clk``, so the board should route ``out_clk`` with the bus and match
 their lengths. The setup and hold margins that sign-off found at these
-pads are in `Run figures`_.
+pads are in `Run figures`_, and ``make handoff`` writes each interface's
+window at the pads at every corner (``pad_timing_report.txt``).
 
 Clocks
 ------
@@ -297,7 +298,7 @@ Process monitor keep-out
 
 A 300 x 300 um square at the south-west corner of the core is kept free
 for a process monitor that product engineering places at tapeout. In the
-final database of run ``rebuild-9`` it runs from (380.2, 381.8) to
+final database of run ``rebuild-10`` it runs from (380.2, 381.8) to
 (680.2, 681.8) um from the die origin. It holds no cell, no fill below
 TopMetal1 and no routing on Metal1 to Metal5, and the core grid crosses it
 only on TopMetal1 and TopMetal2.
@@ -311,7 +312,10 @@ each one back once with the tool that would use it (KLayout for the GDS,
 through the project's GDS check, OpenROAD for the LEF and OpenSTA for the
 rest). ``make handoff`` then writes the hand-off reports
 into ``build/handoff/``: the IR report (``ir_report.txt``), the decap and
-spare-cell reports (``decap_report.txt``, ``spare_cell_report.txt``) and
+spare-cell reports (``decap_report.txt``, ``spare_cell_report.txt``), the
+interface timing at the pads at each corner (``pad_timing_report.txt``:
+each interface's worst setup and hold slack and the window at the pads
+that follows, from OpenSTA on the views) and
 the MBIST and TAP simulations of the final netlist without delays and with
 the SDF at slow and fast (``netlist_sim_report.txt``). ``HANDOFF_RUN``
 names the run in each report. The LEF, the three Liberty models and the
@@ -380,10 +384,10 @@ report says what else Icarus could not annotate.
 Run figures
 -----------
 
-Every figure below comes from run ``rebuild-9`` (``make signoff`` on a
-clean clone of commit 043d718, the frozen RTL) and its sign-off run
-``signoff-8``, unless the row says otherwise. A later run replaces this
-table.
+Every figure below comes from run ``rebuild-10`` (``make signoff`` on a
+clean clone of commit c824ca3, the frozen RTL and the final flow), its
+sign-off run ``signoff-9`` and ``make handoff`` on its database, unless
+the row says otherwise. A later run replaces this table.
 
 .. list-table::
    :header-rows: 1
@@ -392,41 +396,56 @@ table.
      - Value
      - Source
    * - sign-off verdict
-     - SIGNOFF OPEN, routing ``top_layer`` open, 28 checks passed
-     - ``signoff-8``
+     - SIGNOFF FAIL, 28 checks passed; failed ``rebuilt`` alone (the
+       committed Liberty models were the previous run's; since renewed
+       from this run), routing ``top_layer`` open
+     - ``signoff-9``
    * - power at the workload (``test=workload``, 100 Mevents/s, ``func``,
        slow corner)
-     - 122.6 mW
-     - ``signoff-8``, power
+     - 121.9 mW
+     - ``signoff-9``, power
    * - static IR drop at the workload, slow corner
-     - VDD 0.786% (8.49 mV), VSS 0.660% (7.12 mV), against 1.6% (2% at
+     - VDD 0.778% (8.40 mV), VSS 0.655% (7.07 mV), against 1.6% (2% at
        1.25 times the power)
-     - ``signoff-8``, ir
+     - ``signoff-9``, ir
    * - ``ev_clk`` skew at the port registers
-     - 0.25 ns at slow (at most 0.5 ns)
-     - ``signoff-8``, clocks
+     - 0.20 ns at slow (at most 0.5 ns)
+     - ``signoff-9``, clocks
    * - clock slew
-     - 109.3 ps worst at typical (at most 150 ps)
-     - ``signoff-8``, clocks
+     - 136.8 ps worst at typical (at most 150 ps)
+     - ``signoff-9``, clocks
+   * - output bus into 10 pF against ``out_clk`` at its pad
+     - setup +1.496 ns at slow; hold +0.547 ns at fast (``shift``),
+       +0.572 ns (``func``). From the views (0.556 ns hold at fast there,
+       16 ps under sign-off's; slow agrees to the picosecond) the bus
+       changes from 0.56 ns and is valid by 4.20 ns after each edge over
+       the three corners
+     - ``signoff-9``, slack; ``pad_timing_report.txt``
+   * - event bus inputs against ``ev_clk`` at its pad
+     - setup +3.505 ns at slow, hold +0.369 ns at slow (the worst
+       corners): the chip needs them stable from 8.00 ns after an edge to
+       0.63 ns after the next (the constraints ask 4.5 ns and 1.0 ns)
+     - ``pad_timing_report.txt``
+   * - ``jtag_tdo`` against ``jtag_tck`` at its pad
+     - setup +16.727 ns at slow: valid by 6.07 ns after the rising edge;
+       changes no earlier than 1.88 ns after it (fast)
+     - ``pad_timing_report.txt``
    * - decap cells
-     - 53,322 cells, 658,355 um2, 49.1% of the standard-cell area
-     - ``rebuild-9``, ``scripts/layout_checks.tcl``
+     - 53,424 cells, 660,032 um2, 49.3% of the standard-cell area
+     - ``rebuild-10``, ``scripts/layout_checks.tcl``
    * - spare-cell reach
      - 74 groups, every cell within 168.3 um of one (limit 200 um)
-     - ``rebuild-9``, ``scripts/layout_checks.tcl``
-   * - TAP and MBIST on the final netlist without delays (IDCODE, BYPASS,
-       MBIST with a fault planted in SRAM 5)
-     - pass
-     - ``rebuild-9``, own checks
-   * - output bus setup and hold margins into 10 pF, ``jtag_tdo`` margin,
-       MBIST run time, and the SDF simulations of ``make handoff``
-     - 1.45 ns setup at slow and 0.59 ns hold at fast; 16.8 ns; 94.5 us;
-       all pass without delays and with the SDF at slow and fast
-     - ``rebuild-8`` and ``signoff-7`` (commit 5e1edf4, RTL before the
-       freeze moved); ``make handoff`` has not run on ``rebuild-9``
+     - ``rebuild-10``, ``scripts/layout_checks.tcl``
+   * - TAP and MBIST on the final netlist (IDCODE, BYPASS, MBIST, a fault
+       planted in SRAM 5, ``rst_n`` during a run), MBIST run time
+     - all pass without delays and with the SDF at slow and fast; MBIST
+       done 94.5 us after the request; the planted fault reported against
+       SRAM 5
+     - ``make handoff``, ``netlist_sim_report.txt``
    * - scan chains
      - 8 chains of 573 to 576 flops, 4,595 in all; 576 shift cycles a load
-     - ``rebuild-9``, ``scan_chains.txt`` and the own scan check
+     - ``rebuild-10``, ``scan_chains.txt`` and the own scan check
    * - committed views (``views/``): LEF, Liberty models, pad table
-     - written from the final database
-     - ``rebuild-9``, ``make views``
+     - written from the final database; sign-off's ``rebuilt`` passes 5
+       of 5 on them against this run's build
+     - ``rebuild-10``, ``make views``

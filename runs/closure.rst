@@ -584,8 +584,8 @@ overflows). With the chosen settings repair at global route reached
 +0.041 ns at slow and the routed wirelength fell from 3,491,720 to
 3,294,480 um. The ECO's global routing takes the same settings; it was
 tried only up to its global route (no error, Metal2 to Metal5 again after
-it). The change (commit after run ``rebuild-9`` began) has not yet been
-through antenna repair, the ECO passes and sign-off in a whole run. The
+it). Run ``rebuild-10`` below is its first whole run: global routing ended
+with no overflow there and in every ECO pass. The
 0.35 follows from this floorplan and grid and must be worked out again if
 either changes.
 
@@ -647,3 +647,82 @@ routing's top layer on its 'tool:' row. Every own check passed (decap
 49.10%, spare reach 168.3 um, IR 0.786%), and the record was written.
 ``make views`` on its final database then built and read back every view;
 the committed LEF, Liberty models and pad table come from it.
+
+Run rebuild-10
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit c824ca3:
+the RTL frozen at fbd2f5b, the fitted layer values, the fanout count
+without antenna diodes and global routing with the macros' Metal5 as
+above (d04010d). It ran without a stop from synthesis to the own checks in
+246 minutes (14:33 to 18:39 on 8 flow threads; the flow reached the merged GDS in 149
+minutes, against 3 h 13 min in ``rebuild-9``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at slow (ns)
+     - Note
+   * - clock tree
+     - -0.039
+     - hold +0.030 at fast, test mode +0.030 (as ``rebuild-9``)
+   * - global route, estimated
+     - -1.598, then -0.086 after repair
+     - no overflow on any layer at the first route or after repair
+       (``rebuild-9``: 841 first, 872 last); usage 13.3%
+   * - detailed routing
+     - -0.086 (the stage's own look)
+     - 15,682 markers at iteration 0, none at iteration 15; antenna repair
+       (153 nets) then none at iteration 4
+   * - first extraction
+     - -0.032 (one endpoint)
+     - ``rebuild-9``: -0.388; the estimate at global route is now 0.054 ns
+       pessimistic
+   * - ECO pass 1
+     - +0.110
+     - 337 instances, 412 nets routed again; no global-routing congestion
+       warning in any ECO pass (``rebuild-9``: in passes 1, 3 and round 1);
+       detailed routing with no marker at iteration 4 (``rebuild-9``: 46
+       iterations); 7 antenna nets, none after one round
+   * - ECO pass 2
+     - +0.214
+     - 2 antenna nets, none after one round
+   * - ECO pass 3
+     - +0.211
+     - no antenna net, no marker
+   * - touch-up round 1
+     - +0.211
+     - 1 clock pin over 150 ps buffered; slew, capacitance and fanout met
+   * - touch-up rounds 2 and 3
+     - +0.211
+     - all met, written unchanged
+
+The route stage's look at the output bus found the same two bits under
+the 0.5 ns of fixed delay at fast as in ``rebuild-9`` (``out_data[30]``
+0.484 ns, ``out_data[3]`` 0.488 ns), so the cause is not global routing:
+the delay cells go in at the clock-tree stage on placement estimates
+(0.55 ns there) and nothing adds to them after routing. Sign-off's hold
+at the output pads is met at fast with 0.547 ns to spare, and the
+hand-off's interface report has the bus change no earlier than 0.56 ns
+after ``out_clk`` at its pad at fast, so the pads' 0.4 ns rise and fall
+difference is covered; the specification's 0.5 ns of fixed delay is not
+met on those two bits by the route stage's measure, and stays listed.
+
+Its sign-off step (``signoff-9``, excerpt in ``signoff-9.txt``) passed 28
+checks: setup +0.211 ns at slow and hold +0.071 ns at fast in every mode
+(output hold +0.547 ns at fast in ``shift``), electrical, clock slew
+136.8 ps at typical (one collar flop's clock pin in bank 1; limit 150 ps),
+IR 0.778% on VDD and 0.655% on VSS, power 121.9 mW, DRC with no marker
+(92 minutes), LVS 23 of 23, goals with ``die_area_um2``, and every function
+check. Routing's top layer stayed open on its 'tool:' row. The verdict was
+SIGNOFF FAIL, on ``rebuilt`` alone: the committed Liberty models were
+``rebuild-9``'s, and this layout's differ from them by more than 1% on
+133 to 152 entries (the clock-to-output arcs among them); the LEF and the
+pad table were equal. The record was written, every own check passed
+(decap 49.29%, spare reach 168.3 um, IR 0.778%), and the routed wirelength
+is 3,328,903 um (``rebuild-9``: 3,523,000). The Liberty models were then
+renewed from this run's ``build/views`` with its record, and sign-off's
+``rebuilt`` check, run alone on this run's build against the renewed
+files, passed 5 of 5. A whole run on that commit is the release run; it
+has not run yet.

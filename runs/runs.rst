@@ -229,3 +229,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - 682,556
      - ``closure.rst``, ``signoff-8.txt``
+   * - rebuild-10 / signoff-9
+     - clean clone of c824ca3 (global routing d04010d), ``make signoff``
+     - final GDS, whole sign-off (SIGNOFF FAIL on ``rebuilt`` alone: committed Liberty views from rebuild-9, since renewed), own checks
+     - +0.211 (sign-off)
+     - 0
+     - met in every mode (+0.071 at fast)
+     - none, first and last, and none in the ECO passes
+     - none
+     - 679,099
+     - ``closure.rst``, ``signoff-9.txt``

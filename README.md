@@ -11,7 +11,7 @@ level, `gregale`, on IHP SG13G2 at 115 MHz: eight two-port 512 x 32 SRAMs,
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of run `rebuild-9` (`runs/routed.png`,
+The picture is the final layout of run `rebuild-10` (`runs/routed.png`,
 made by `scripts/layout_picture.py`): the top level's routing on Metal2
 (blue), Metal3 (green), Metal4 (yellow) and Metal5 (red) and the grid's
 TopMetal1 and TopMetal2 straps (grey), with the eight macros, the pads and
@@ -19,56 +19,60 @@ the keep-out in the south-west corner dark.
 
 ## Targets and measured results
 
-Figures are sign-off's, from run `signoff-8` on the layout of run
-`rebuild-9` (`make signoff` in a clean clone of commit 043d718, the frozen
-RTL), unless the row names another run. Bench figures are from sign-off's
-`bench` check on the RTL.
+Figures are sign-off's, from run `signoff-9` on the layout of run
+`rebuild-10` (`make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+commit c824ca3, the frozen RTL and the final flow), unless the row names
+another run. Bench figures are from sign-off's `bench` check on the RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.230 ns at slow in `func`; met in every mode at every corner | signoff-8 | met |
-| Hold | met at every corner | +0.045 ns worst (fast); met in every mode at every corner | signoff-8 | met |
-| Throughput | 1 event per core cycle (at least 0.9995) | 1.000 output words per core cycle | bench `test=saturate` | met on RTL |
-| Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload` | met on RTL; the final netlist passes the same run (gatesim) |
-| Latency | at most 12 core cycles | 10 cycles for every word | `make own-latency`, rebuild-3 | met |
-| Logic cells | about 31,000 | 31,402 at `KERNEL_BINS` = 17; 30,771 in sign-off's count | synth-17, signoff-2 | met |
-| Die | square; 53% or the pad ring; locked goal 7,617,600 um2 | 2,760 um square = 7,617,600 um2, set by the pad ring; core 2.0 mm | signoff-8 (goals) | met |
+| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.211 ns at slow in `func`; met in every mode at every corner | signoff-9 | met |
+| Hold | met at every corner | +0.071 ns worst (fast); met in every mode at every corner | signoff-9 | met |
+| Throughput | 1 event per core cycle (at least 0.9995) | 1.000 output words per core cycle | bench `test=saturate`, signoff-9 | met on RTL |
+| Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload`, signoff-9 | met on RTL; the final netlist passes the same run (gatesim) |
+| Latency | at most 12 core cycles | 10 cycles for every word | own latency check, rebuild-10 | met |
+| Logic cells | about 31,000 | 31,402 at `KERNEL_BINS` = 17; 30,892 in sign-off's count | synth-17, signoff-9 | met |
+| Die | square; 53% or the pad ring; locked goal 7,617,600 um2 | 2,760 um square = 7,617,600 um2, set by the pad ring; core 2.0 mm | signoff-9 (goals) | met |
 | Pads | 95, by side and half | 95; sides and halves as specified | floorplan check | met |
-| Keep-out | 300 um, no cells or routing below TopMetal1 | 0 cells, 0 shapes below TopMetal1 | own layout check, rebuild-3 | met |
-| Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5; pads' port pins on TopMetal2 | own layout check, signoff-2 | met by the own check; sign-off row 'tool:' |
-| Spare cells | every cell within 200 um | 168.3 um worst | own layout check, rebuild-9 | met |
-| Decap | at least 5% of cell area | 53,322 cells, 658,355 um2, 49.1% of the standard-cell area | own layout check, rebuild-9 | met |
-| Power | - | 122.6 mW at the workload, slow corner | signoff-8 | - |
-| IR drop | 1.6% at the workload's power, slow corner | VDD 0.786% (8.49 mV at 1.08 V), VSS 0.660% | signoff-8 | met |
-| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-8 | met |
-| Clock slew | 150 ps at typical | 109.3 ps worst | signoff-8 | met |
-| DRC, LVS | no error, no waiver | no marker; LVS 23 of 23 | signoff-8 | met |
-| GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, rebuild-3 | met |
+| Keep-out | 300 um, no cells or routing below TopMetal1 | 0 cells, 0 shapes below TopMetal1 | own layout check, rebuild-10 | met |
+| Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5; pads' port pins on TopMetal2 | own layout check, rebuild-10 | met by the own check; sign-off row 'tool:' |
+| Spare cells | every cell within 200 um | 168.3 um worst | own layout check, rebuild-10 | met |
+| Decap | at least 5% of cell area | 53,424 cells, 660,032 um2, 49.3% of the standard-cell area | own layout check, rebuild-10 | met |
+| Power | - | 121.9 mW at the workload, slow corner | signoff-9 | - |
+| IR drop | 1.6% at the workload's power, slow corner | VDD 0.778% (8.40 mV at 1.08 V), VSS 0.655% | signoff-9 | met |
+| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-9 | met |
+| Clock slew | 150 ps at typical | 136.8 ps worst | signoff-9 | met |
+| DRC, LVS | no error, no waiver | no marker; LVS 23 of 23 | signoff-9 | met |
+| Global routing | no overflow | none at the first and last route, none in the ECO passes | rebuild-10 | met |
+| GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, rebuild-10 | met |
 
 ## Status
 
-**The chip is not signed off.** Only SIGNOFF PASS is signed off, and the
-last whole sign-off gave SIGNOFF OPEN with routing's top layer, a 'tool:'
-row of `signoff/pending`, as its one open item.
+**The chip is not signed off.** Only SIGNOFF PASS is signed off. The last
+whole run, `rebuild-10`, gave SIGNOFF FAIL on one check, `rebuilt`,
+because the committed Liberty views were still the previous run's; the
+views are now its own. Routing's top layer, a 'tool:' row of
+`signoff/pending`, stays open.
 
-Run `rebuild-9` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of commit 043d718 (the frozen RTL, the fitted layer values and the
-fanout count) without a stop, from synthesis to the verdict and the own
-checks, in 276 minutes (sign-off `signoff-8`, excerpt in
-`runs/signoff-8.txt`, record in `runs/signoff.csv`). Sign-off gave
-SIGNOFF OPEN: 28 checks passed, among them setup (+0.230 ns at slow) and
-hold (+0.045 ns at fast) in every mode at every corner, electrical, clock
-slew, IR (0.786%), LVS, DRC with no marker, bench, coverage, mutants,
-gatesim and goals with `die_area_um2`; the one open item is routing's top
-layer on its 'tool:' row. Every own check passed. With the fitted layer
-values its first extraction measured -0.388 ns (`rebuild-8`: -1.007 ns),
-and the ECO's second pass met timing.
-
-Commits after 043d718 change the bench (`scrub_config`, the scrub case),
-the hand-off scripts and views, documents, and global routing (d04010d,
-below), which that run does not include. The committed hand-off views
-come from `rebuild-9`'s database, so the next whole run on the changed
-flow must renew them.
+Run `rebuild-10` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of commit c824ca3 (the frozen RTL, the fitted layer values, the
+fanout count and the global-routing fix d04010d) without a stop, from
+synthesis to the verdict and the own checks, in 246 minutes (sign-off
+`signoff-9`, excerpt in `runs/signoff-9.txt`, record in
+`runs/signoff.csv`). Sign-off passed 28 checks, among them setup
+(+0.211 ns at slow) and hold (+0.071 ns at fast) in every mode at every
+corner, electrical, clock slew, IR (0.778%), LVS, DRC with no marker,
+bench, coverage, mutants, gatesim and goals with `die_area_um2`. Global
+routing ended with no overflow, its estimate read -0.086 ns against
+-0.032 ns at the first extraction, and the ECO's first pass met timing.
+Every own check passed. Its verdict was SIGNOFF FAIL on `rebuilt` alone:
+the committed Liberty models came from `rebuild-9`, and the new layout's
+timing differs from them by more than 1%. Commit 3725293 renews them (and
+the record) from `rebuild-10`, and sign-off's `rebuilt` check, run alone
+on that run's build, then passes 5 of 5. The release run, a whole
+`make signoff` without `--record` on one commit, which would show the
+verdict with the renewed views and compare the figures with the record,
+has not run yet.
 
 Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
 
@@ -82,16 +86,23 @@ Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
   rate for 66,096 ticks (oldest cleared age 28,701 ticks) and
   `scrub_config` a full-rate stream of events and configuration words (no
   word lost; 465 lost before the withhold change).
+* Global routing over the macros. With Metal5 as its top layer,
+  OpenROAD's global router copied each macro's Metal4 obstructions up to
+  Metal5 and saw next to no Metal5 over the SRAMs (872 overflows at the
+  last route of `rebuild-9`). Commit d04010d ends the copy (TopMetal1 as
+  a top layer with no capacity) and keeps 65% of Metal5 over the macros,
+  where only the tracks clear of the grid's via stacks can cross. In
+  `rebuild-10` global routing ended with no overflow, detailed routing
+  with no marker, and the ECO passes' routing with no congestion.
 * Estimated against extracted slack. The platform's layer and via values
   left global routing's estimate 1.0 to 2.0 ns optimistic on the worst 20
-  paths of `rebuild-8`; the flow now uses values fitted to the extractor,
-  and on the same placement the estimate reads -0.902 ns against -1.007
-  ns extracted.
+  paths of `rebuild-8`; the flow now uses values fitted to the extractor
+  (-0.902 ns estimated against -1.007 ns extracted on `rebuild-8`'s
+  placement; -0.086 ns against -0.032 ns in `rebuild-10`).
 * The flow's fanout count leaves antenna diodes out, as sign-off does.
 * Mutants: 29 of 30 and 20 of 20 caught (the withheld-pop mutant 94 is now
   caught by `scrub_worst`), coverage 99.86% of lines and 99.69% of
-  branches, in a sign-off run of bench, coverage and mutants on the bench
-  of commit 3f3c2a4.
+  branches (sign-off `signoff-9`).
 
 Open:
 
@@ -100,21 +111,21 @@ Open:
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
   every sign-off run, unchanged.
-* Global routing over the macros. In `rebuild-9` it still ended with 872
-  overflows (841 at the first route), which detailed routing resolved.
-  The cause is in the router's model: with Metal5 as its top layer,
-  OpenROAD's global router copies each macro's Metal4 obstructions up to
-  Metal5. Commit d04010d ends the copy (TopMetal1 as a top layer with no
-  capacity) and keeps 65% of Metal5 over the macros, where only the tracks
-  clear of the grid's via stacks can cross; in a trial from `rebuild-8`'s
-  clock-tree database global routing ended with no overflow and detailed
-  routing with no marker at iteration 7 (`runs/closure.rst`). It has not
-  yet been through a whole run.
+* Output bus fixed delay. The specification gives every output data bit
+  at least 0.5 ns of fixed delay at the fast corner (review finding 9);
+  the route stage's measure finds two bits just under it in `rebuild-9`
+  and `rebuild-10` (`out_data[30]` 0.484 ns, `out_data[3]` 0.488 ns). The
+  delay cells go in at the clock-tree stage on placement estimates and
+  nothing adds to them after routing. Sign-off's output hold at fast is
+  met by 0.547 ns, and the bus changes no earlier than 0.56 ns after
+  `out_clk` at its pad (`make handoff`, `pad_timing_report.txt`), so the
+  pads' 0.4 ns rise and fall difference is covered, but the budget is not
+  met on those two bits by that measure.
 * Mutant 18 survives: the BIST collar's port B data register has no reset,
   and its reset value never reaches an output (argued equivalent).
-* One whole run on the final flow (with d04010d) is still to come, and
-  after it the release run of the hand-off (a `make signoff` without
-  `--record`, then `make handoff`, on one commit).
+* The release run: `make signoff` without `--record` in a clean clone of
+  one commit whose record and views are `rebuild-10`'s, then
+  `make handoff`. It takes about four hours and has not run.
 
 ## Hand-off views
 
@@ -127,10 +138,12 @@ corner loaded), SPEF at the three corners, the SDC of `func`, `shift` and
 `mbist` as sign-off reads them, SDF at slow and fast, the pad table and
 the scan chains. The LEF, the Liberty models and the pad table are
 committed under `views/` (generated by `make views` from run
-`rebuild-9`'s database), and sign-off's `rebuilt` check holds them equal
+`rebuild-10`'s database), and sign-off's `rebuilt` check holds them equal
 to the ones that a run builds. `make handoff` writes the IR,
 decap and spare-cell reports, the interface timing at the pads and the
-netlist simulations into `build/handoff/`. `doc/integration.rst` is for bonding and board layout.
+netlist simulations into `build/handoff/`; on run `rebuild-10`'s database every report passed
+(excerpt in `runs/handoff-10.txt`). `doc/integration.rst` is for bonding
+and board layout.
 
 ## Layout of the repository
 
@@ -171,10 +184,10 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`, about 20 minutes) passed in a fresh clone of
-commit 3f3c2a4 with an empty `HOME` on three cores (1,176 s); later
-commits change the hand-off scripts and views, documents and run
-records, which `make ci` does not run.
+`make ci` (through `.ci/run`, about 17 minutes) passed in a fresh clone of
+commit de28125 with an empty `HOME` (991 s); later commits change
+documents, run records and the committed views, which `make ci` does not
+run.
 
 `build/` is a scratch folder. Long runs are kept outside the checkout by
 making it a link to a folder under `/var/cache`.
