@@ -184,10 +184,9 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`, about 17 minutes) passed in a fresh clone of
-commit de28125 with an empty `HOME` (991 s); later commits change
-documents, run records and the committed views, which `make ci` does not
-run.
+`make ci` (through `.ci/run`, about 16 minutes) passed in a fresh clone of
+commit 0648adb with an empty `HOME` (934 s); later commits change this
+README alone.
 
 `build/` is a scratch folder. Long runs are kept outside the checkout by
 making it a link to a folder under `/var/cache`.
