@@ -71,7 +71,7 @@ views:
 
 # Hand-off reports
 # Every report is written, whatever the ones before it gave.
-HANDOFF_REPORTS = handoff-ir handoff-layout handoff-pads handoff-sim
+HANDOFF_REPORTS = handoff-ir handoff-layout handoff-pads handoff-bus handoff-sim
 .PHONY: $(HANDOFF_REPORTS)
 
 handoff:
@@ -117,6 +117,17 @@ handoff-pads:
 	  grep -E '^(PASS|FAIL) pad_timing' $(HANDOFF_OUT)/logs/pad_timing_$$corner.log \
 	    || { echo "FAIL pad_timing: $$corner gave no verdict"; status=1; }; \
 	done; exit $$status
+
+# Output bus fixed delay at fast (review finding 9), from the views
+handoff-bus:
+	@{ echo "Output bus fixed delay of gregale, run $(HANDOFF_RUN)"; \
+	  echo "OpenSTA on the hand-off views (final netlist, fast SPEF, func SDC without derating), written by scripts/output_fixed_delay.tcl."; } \
+	  > $(HANDOFF_OUT)/output_fixed_delay_report.txt
+	cd $(VIEWS_ROOT) && VIEWS_DIR=$(VIEWS_OUT) \
+	  $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/output_fixed_delay.tcl > $(HANDOFF_OUT)/logs/output_fixed_delay.log 2>&1; \
+	  status=$$?; grep -v '^Warning' $(HANDOFF_OUT)/logs/output_fixed_delay.log >> $(HANDOFF_OUT)/output_fixed_delay_report.txt; \
+	  grep -E '^(PASS|FAIL) output_fixed_delay' $(HANDOFF_OUT)/logs/output_fixed_delay.log \
+	    || { echo "FAIL output_fixed_delay: no verdict"; exit 1; }; exit $$status
 
 # TAP and MBIST on the hand-off netlist, without delays and with the SDF
 handoff-sim:

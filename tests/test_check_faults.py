@@ -108,3 +108,10 @@ def test_pad_timing_missing_netlist(tmp_path):
                          VIEWS_DIR=str(tmp_path), PAD_CORNER="slow_1p08V_125C")
     assert status != 0
     assert "FAIL pad_timing: slow_1p08V_125C, the views cannot be read" in output
+
+
+def test_output_fixed_delay_missing_views(tmp_path):
+    status, output = run(["sta", "-no_init", "-no_splash", "-exit", "scripts/output_fixed_delay.tcl"],
+                         VIEWS_DIR=str(tmp_path))
+    assert status != 0
+    assert "FAIL output_fixed_delay: the views cannot be read" in output
