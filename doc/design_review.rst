@@ -95,13 +95,20 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - Sign-off hold on ``out_data`` and ``out_valid`` at the fast corner
        in ``func`` and ``shift``. Runs ``signoff-1``, ``signoff-2``,
        ``signoff-8`` and ``signoff-9``: no output bit misses hold in any
-       mode at any corner (``signoff-9``: +0.547 ns at fast). The route
-       stage's measure of the fixed delay finds two bits under 0.5 ns in
-       ``rebuild-9`` and ``rebuild-10`` (``out_data[30]`` 0.484 ns,
-       ``out_data[3]`` 0.488 ns): the delay cells go in at the clock tree
-       on placement estimates and nothing adds to them after routing, so
-       the fix's 0.5 ns is not met on those two bits (open, in the
-       README), while the hold that it protects is met
+       mode at any corner (``signoff-9``: +0.547 ns at fast). The fixed
+       delay itself, timed by ``scripts/output_fixed_delay.tcl`` at the
+       fast corner alone on extracted parasitics without derating, from
+       each bit's register to its pad, is under 0.5 ns on two bits of the
+       release run's database after its first ECO pass (``out_data[3]``
+       0.471 ns, ``out_data[30]`` 0.498 ns; ``out_data[31]`` 0.500 ns; the
+       later passes leave the nets at the pads as they are); the eight
+       scan outputs in ``shift`` have 0.570 ns or more. The route stage's
+       derated figure had named two bits at 0.484 and 0.488 ns. The delay
+       cells go in at the clock tree on placement estimates and nothing
+       adds to them after routing, so the fix's 0.5 ns is not met on those
+       bits (open, in the README), while the hold that it protects is
+       met. ``make handoff`` runs the script (``handoff-bus``), which
+       fails on a bit under 0.5 ns
    * - 10
      - Macro input hold of 0.85 to 1.0 ns at the slow corner is not
        budgeted.

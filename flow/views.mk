@@ -121,13 +121,17 @@ handoff-pads:
 # Output bus fixed delay at fast (review finding 9), from the views
 handoff-bus:
 	@{ echo "Output bus fixed delay of gregale, run $(HANDOFF_RUN)"; \
-	  echo "OpenSTA on the hand-off views (final netlist, fast SPEF, func SDC without derating), written by scripts/output_fixed_delay.tcl."; } \
+	  echo "OpenSTA on the hand-off views (final netlist, fast SPEF, the func and shift SDC without derating), written by scripts/output_fixed_delay.tcl."; } \
 	  > $(HANDOFF_OUT)/output_fixed_delay_report.txt
-	cd $(VIEWS_ROOT) && VIEWS_DIR=$(VIEWS_OUT) \
-	  $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/output_fixed_delay.tcl > $(HANDOFF_OUT)/logs/output_fixed_delay.log 2>&1; \
-	  status=$$?; grep -v '^Warning' $(HANDOFF_OUT)/logs/output_fixed_delay.log >> $(HANDOFF_OUT)/output_fixed_delay_report.txt; \
-	  grep -E '^(PASS|FAIL) output_fixed_delay' $(HANDOFF_OUT)/logs/output_fixed_delay.log \
-	    || { echo "FAIL output_fixed_delay: no verdict"; exit 1; }; exit $$status
+	@status=0; \
+	for mode in func shift; do \
+	  cd $(VIEWS_ROOT) && VIEWS_DIR=$(VIEWS_OUT) FIXED_DELAY_MODE=$$mode \
+	    $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/output_fixed_delay.tcl > $(HANDOFF_OUT)/logs/output_fixed_delay_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -v '^Warning' $(HANDOFF_OUT)/logs/output_fixed_delay_$$mode.log >> $(HANDOFF_OUT)/output_fixed_delay_report.txt; \
+	  grep -E '^(PASS|FAIL) output_fixed_delay' $(HANDOFF_OUT)/logs/output_fixed_delay_$$mode.log \
+	    || { echo "FAIL output_fixed_delay: $$mode gave no verdict"; status=1; }; \
+	done; exit $$status
 
 # TAP and MBIST on the hand-off netlist, without delays and with the SDF
 handoff-sim:

@@ -114,4 +114,4 @@ def test_output_fixed_delay_missing_views(tmp_path):
     status, output = run(["sta", "-no_init", "-no_splash", "-exit", "scripts/output_fixed_delay.tcl"],
                          VIEWS_DIR=str(tmp_path))
     assert status != 0
-    assert "FAIL output_fixed_delay: the views cannot be read" in output
+    assert "FAIL output_fixed_delay: func, the views cannot be read" in output

@@ -111,16 +111,24 @@ Open:
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
   every sign-off run, unchanged.
-* Output bus fixed delay. The specification gives every output data bit
-  at least 0.5 ns of fixed delay at the fast corner (review finding 9);
-  the route stage's measure finds two bits just under it in `rebuild-9`
-  and `rebuild-10` (`out_data[30]` 0.484 ns, `out_data[3]` 0.488 ns). The
-  delay cells go in at the clock-tree stage on placement estimates and
-  nothing adds to them after routing. Sign-off's output hold at fast is
-  met by 0.547 ns, and the bus changes no earlier than 0.56 ns after
-  `out_clk` at its pad (`make handoff`, `pad_timing_report.txt`), so the
-  pads' 0.4 ns rise and fall difference is covered, but the budget is not
-  met on those two bits by that measure.
+* Output bus fixed delay (review finding 9). The specification gives
+  every output data bit, scan outputs included, at least 0.5 ns of fixed
+  delay at the fast corner. `scripts/output_fixed_delay.tcl` times it at
+  the fast corner alone on extracted parasitics, without derating, from
+  each bit's register output to its pad's input; `make handoff` runs it
+  (`handoff-bus`) and fails while a bit is short. On the release run's
+  database after its first ECO pass (the passes after it leave the nets
+  at the pads as they are) two bits fall short, `out_data[3]` 0.471 ns
+  and `out_data[30]` 0.498 ns, and `out_data[31]` is at 0.500 ns; with
+  the SDC's 5% early derate the three read 0.447, 0.474 and 0.475 ns, as
+  an earlier measure on `rebuild-10`'s final views found. The eight scan
+  outputs in `shift` have 0.570 ns or more. The route stage's figure,
+  quoted here before, named two bits at 0.484 and 0.488 ns. The delay
+  cells go in at the clock-tree stage on placement estimates and nothing
+  adds to them after routing. Sign-off's output hold at fast is met by
+  0.547 ns, and the bus changes no earlier than 0.56 ns after `out_clk`
+  at its pad (`pad_timing_report.txt`), so the pads' 0.4 ns rise and
+  fall difference is covered, but the budget is not met on those bits.
 * Mutant 18 survives: the BIST collar's port B data register has no reset,
   and its reset value never reaches an output (argued equivalent).
 * The release run: `make signoff` without `--record` in a clean clone of
