@@ -375,6 +375,19 @@ port's bond-pad pin from routing, so the item stands in
 check (``scripts/layout_checks.tcl``, ``signal_layers``) stands in for it.
 That check finds no routed shape of any net above Metal5.
 
+The output bus's fixed delay is short of the specification on two bits.
+Each output data bit should have at least 0.5 ns from its register to its
+pad at the fast corner, to cover the pads' rise and fall difference into
+10 pF. Timed without derating on extracted parasitics,
+``out_data[3]`` has 0.471 ns and ``out_data[30]`` 0.498 ns, and
+``out_data[31]`` 0.500 ns (``scripts/output_fixed_delay.tcl``, on the
+release run's database after its first ECO pass). Sign-off's hold at the
+pads is met all the same: the bus changes no earlier than 0.56 ns after
+``out_clk`` at its pad at the fast corner, with 0.547 ns of hold slack
+against the 0.0 ns minimum output delay. A board that samples the bus
+with ``out_clk`` therefore keeps its hold margin, but at fast those bits
+have less margin than the specification budgets.
+
 The hand-off simulations with SDF in Icarus apply delays but check no
 setup or hold. Icarus takes neither the kit's timing checks nor its
 conditional delay paths, so both are left out of the models and the SDF

@@ -726,3 +726,107 @@ renewed from this run's ``build/views`` with its record, and sign-off's
 ``rebuilt`` check, run alone on this run's build against the renewed
 files, passed 5 of 5. A whole run on that commit is the release run; it
 has not run yet.
+
+Release run release-1
+---------------------
+
+``make signoff`` without ``--record`` in a clean clone of commit f0b74df
+(the flow and views of ``rebuild-10``), from 20:29 on 24 December on 8
+flow threads. The machine of that session ran the flow at about half the
+speed of ``rebuild-10``'s: the routing stage ended at 23:13 (the routed
+database after 165 minutes; ``rebuild-10`` reached the merged GDS in 149),
+the first ECO pass took 67 minutes and the second 53. Where the two runs
+can be compared, the figures agree to the picosecond: -0.032 ns of setup
+at slow at the first extraction, hold +0.072 ns at fast, and +0.110,
++0.214 and +0.211 ns after ECO passes 1, 2 and 3, as in ``rebuild-10``.
+When this record was written, the run was in its first touch-up round,
+before the merged GDS and the sign-off step, and had given no verdict.
+At that speed the whole run takes about eight hours, longer than a
+session.
+
+Output bus fixed delay
+----------------------
+
+Review finding 9 asks for at least 0.5 ns of fixed delay at fast from each
+output data bit's register to its pad. ``scripts/output_fixed_delay.tcl``
+now measures it on the hand-off views, at the fast corner alone and
+without the SDC's 5% early derate, and ``make handoff`` runs it in ``func``
+and ``shift``. Before this, the figures in these records came from the
+route stage's look (derated, on its own extraction), and an earlier
+measure on ``rebuild-10``'s final views had kept the derate too. The
+script has not yet run on a final database; on views made from the
+release run's database after its first ECO pass (netlist written from it,
+parasitics extracted by ``flow/extract.tcl``), whose nets at the pads the
+later passes hold as they are, it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Without derate (ns)
+     - With the 0.95 early derate (ns)
+     - Delay cells after the register
+   * - ``out_data[3]``
+     - 0.471
+     - 0.447
+     - 1 (and a buffer and the scan multiplexer)
+   * - ``out_data[30]``
+     - 0.498
+     - 0.474
+     - 1 (and two buffers)
+   * - ``out_data[31]``
+     - 0.500
+     - 0.475
+     - 1 (and two buffers)
+   * - ``out_data[2]``, ``[1]``, ``[0]``
+     - 0.540, 0.544, 0.568
+     - 0.513, 0.517, 0.540
+     -
+   * - the other 27 ports
+     - 0.588 or more
+     -
+     -
+
+In ``shift`` the eight scan outputs, which the chains' last flops drive
+through the test-mode multiplexers, have 0.570 ns or more.
+
+Cause. The clock tree stage adds delay cells until each bit reaches
+0.55 ns (derated) on placement estimates, and nothing adds to them after
+routing. The placement estimate uses the platform's wire values, which
+on these long nets to the east and south pads overstate the delay at fast
+against extraction. Timed without derate on the same cells, the clock
+tree stage's database and the first ECO pass's extraction give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Register to pad at the clock tree stage (ns)
+     - After routing, extracted (ns)
+     - Wire share, clock tree stage then extracted (ns)
+   * - ``out_data[30]``, falling
+     - 0.624
+     - 0.508
+     - 0.102, 0.038
+   * - ``out_data[31]``, falling
+     - 0.639
+     - 0.507
+     - 0.105, 0.033
+   * - ``out_data[3]``, falling
+     - 0.620
+     - 0.498
+     - 0.083, 0.018
+
+The cells' own delays fall too (0.521 to 0.469 ns on ``out_data[30]``),
+since the estimated wires load them more. So the clock tree stage's
+0.05 ns of margin over 0.5 ns is smaller than the 0.1 to 0.13 ns by which
+its estimate overstates these paths. Sign-off's hold at the pads is met
+(+0.547 ns at fast in ``shift``, +0.572 ns in ``func``), so the pads' rise
+and fall difference is covered, but the specification's 0.5 ns is not
+met on ``out_data[3]`` and ``out_data[30]``, and ``out_data[31]`` has no
+margin. Two fixes follow from the cause: size the delay at the clock tree
+stage on a bound that routing cannot lower (the cells' delays with the
+estimated wires left out), or add a delay cell after routing where the
+extracted figure is short. The second is on trial below; neither is in
+the flow yet, since either changes the layout that the record and the
+committed views come from.

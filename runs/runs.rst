@@ -239,3 +239,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - 679,099
      - ``closure.rst``, ``signoff-9.txt``
+   * - release-1 (no verdict yet)
+     - clean clone of f0b74df, ``make signoff`` without ``--record``
+     - touch-up round 1 when recorded, before the merged GDS and sign-off
+     - +0.211 (ECO pass 3, extracted)
+     - 0
+     - +0.073 at fast (ECO pass 3, extracted)
+     - -
+     - -
+     - -
+     - ``closure.rst``

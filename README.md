@@ -72,7 +72,7 @@ the record) from `rebuild-10`, and sign-off's `rebuilt` check, run alone
 on that run's build, then passes 5 of 5. The release run, a whole
 `make signoff` without `--record` on one commit, which would show the
 verdict with the renewed views and compare the figures with the record,
-has not run yet.
+has started once and not yet given a verdict (below).
 
 Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
 
@@ -131,9 +131,16 @@ Open:
   fall difference is covered, but the budget is not met on those bits.
 * Mutant 18 survives: the BIST collar's port B data register has no reset,
   and its reset value never reaches an output (argued equivalent).
-* The release run: `make signoff` without `--record` in a clean clone of
-  one commit whose record and views are `rebuild-10`'s, then
-  `make handoff`. It takes about four hours and has not run.
+* The release run. Run `release-1`, `make signoff` without `--record` in
+  a clean clone of commit f0b74df (the flow, record and views of
+  `rebuild-10`), started at 20:29 on 24 December. On that session's
+  machine the flow ran at about half the speed of `rebuild-10`'s (routed
+  database after 165 minutes, ECO passes of 53 to 67 minutes), so the
+  whole run, about eight hours there, does not fit in one session. Its
+  figures so far equal `rebuild-10`'s to the picosecond (-0.032 ns of
+  setup at the first extraction). It has given no verdict: release 1.0
+  is not tagged, and `make handoff` has not run on its database
+  (`runs/closure.rst`).
 
 ## Hand-off views
 
