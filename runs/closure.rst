@@ -830,3 +830,50 @@ estimated wires left out), or add a delay cell after routing where the
 extracted figure is short. The second is on trial below; neither is in
 the flow yet, since either changes the layout that the record and the
 committed views come from.
+
+Trial of a stage after routing (``flow/output_delay.tcl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage reads a routed database, extracts it with ``flow/extract.tcl``,
+measures each bit at fast with the SDC's early derate, and puts one
+``sg13g2_dlygate4sd3_1`` after the register of each bit under 0.55 ns (on
+the register's side of the chain, so that the nets at the pads stay as
+they are). With the other cells locked, it legalises the new cells,
+routes their nets again as the ECO passes do, repairs antennas, fills, and
+measures once more on a new extraction. It was run by hand on a copy of
+the release run's database after its first ECO pass (``BUS_IN=5_eco``,
+4 threads, 90 minutes on that machine); no make target runs it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - measure before
+     - 6 bits under 0.55 ns derated: ``out_data[3]`` 0.447,
+       ``[30]`` 0.474, ``[31]`` 0.475, ``[2]`` 0.513, ``[1]`` 0.517,
+       ``[0]`` 0.540
+   * - delay cells
+     - 6 added; legalised with 20.3 um at most of displacement, HPWL
+       unchanged to 0.1%
+   * - routing
+     - global routing of the 12 touched nets without a stop; detailed
+       routing with no marker; 1 antenna net, none after one round
+   * - measure after (derated)
+     - every bit 0.558 ns or more
+   * - ``scripts/output_fixed_delay.tcl`` on views made from the result
+     - ``func`` 0.588 ns or more on all 33 ports (PASS), ``shift``
+       0.569 ns or more on the 8 scan outputs (PASS); on the views made
+       from the input database it gave FAIL with two bits under 0.5 ns
+   * - ``scripts/pad_timing.tcl`` on the same views
+     - output bus setup +1.343 ns at slow (1.496 before), hold +0.606 ns
+       at fast; every interface PASS at slow and fast
+
+Repair of antennas warned once that fillers should be removed before
+detailed placement (DPL-0037), after the stage had taken out the
+``FILL_`` cells; the result had no marker and no antenna net. The trial
+timed the output bus alone: the rest of the design's timing on the new
+extraction, and sign-off, have not been run on it. To use the stage, the
+flow reads 5_bus into ``flow/finish.tcl``; that changes the layout from
+which ``runs/signoff.csv`` and the committed views come, so it needs a
+run with ``--record`` and then a release run.
