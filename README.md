@@ -129,6 +129,12 @@ Open:
   0.547 ns, and the bus changes no earlier than 0.56 ns after `out_clk`
   at its pad (`pad_timing_report.txt`), so the pads' 0.4 ns rise and
   fall difference is covered, but the budget is not met on those bits.
+  The cause is that the clock-tree stage sizes the delay on placement
+  estimates that overstate these nets by 0.1 to 0.13 ns at fast. A stage
+  after routing, `flow/output_delay.tcl`, adds a delay cell to each short
+  bit; tried by hand on the release run's ECO pass 1 database it left no
+  bit under 0.588 ns and no router marker (`runs/closure.rst`), but it is
+  not in the flow: adopting it needs a `--record` run and a release run.
 * Mutant 18 survives: the BIST collar's port B data register has no reset,
   and its reset value never reaches an output (argued equivalent).
 * The release run. Run `release-1`, `make signoff` without `--record` in
@@ -199,9 +205,11 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`, about 16 minutes) passed in a fresh clone of
-commit 0648adb with an empty `HOME` (934 s); later commits change this
-README alone.
+`make ci` (through `.ci/run`) passed in a fresh clone of commit 0caf356
+with an empty `HOME` (25 minutes, beside the release run's flow; 16
+minutes alone on the faster machine of commit 0648adb); later commits
+change records, docs and `flow/output_delay.tcl`, which no make target
+runs.
 
 `build/` is a scratch folder. Long runs are kept outside the checkout by
 making it a link to a folder under `/var/cache`.
