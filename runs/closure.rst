@@ -872,8 +872,12 @@ the release run's database after its first ECO pass (``BUS_IN=5_eco``,
 Repair of antennas warned once that fillers should be removed before
 detailed placement (DPL-0037), after the stage had taken out the
 ``FILL_`` cells; the result had no marker and no antenna net. The trial
-timed the output bus alone: the rest of the design's timing on the new
-extraction, and sign-off, have not been run on it. To use the stage, the
+timed the output bus by hand; read afterwards with both extracted
+corners and the bus left out as in the ECO passes, the rest of the design
+keeps setup +0.110 ns at slow and hold +0.073 ns at fast, the figures of
+its input. Sign-off has not been run on it. Branch ``output-bus-stage``
+wires the stage into the flow (5_bus after the last touch-up round, read
+by ``flow/finish.tcl``) and adds that slack check to it; it has not run. To use the stage, the
 flow reads 5_bus into ``flow/finish.tcl``; that changes the layout from
 which ``runs/signoff.csv`` and the committed views come, so it needs a
 run with ``--record`` and then a release run.
