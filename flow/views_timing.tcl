@@ -78,6 +78,86 @@ if { ![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} [read $lef] -> width height] 
 }
 close $lef
 
+# Order of the timing groups
+# write_timing_model writes a pin's timing() groups in no fixed order: in
+# run release-1 the slow model's two out_clk arcs came out in the opposite
+# order to rebuild-10's, with the same values, and sign-off's rebuilt
+# check, which compares the files entry by entry, failed on them. Each
+# pin's timing() groups are therefore written sorted by related pin,
+# timing type, timing sense and condition, and then by their whole text.
+
+# Index of the brace that closes the one at index open
+proc matching_brace { text open } {
+  set depth 0
+  set length [string length $text]
+  for { set i $open } { $i < $length } { incr i } {
+    set char [string index $text $i]
+    if { $char eq "\{" } {
+      incr depth
+    } elseif { $char eq "\}" } {
+      incr depth -1
+      if { $depth == 0 } {
+        return $i
+      }
+    }
+  }
+  error "unbalanced braces from index $open"
+}
+
+# A pin group's body with its timing() groups in a fixed order: by related
+# pin, timing type, timing sense and then their whole text
+proc sort_timing_groups { body } {
+  set pattern {\n[ \t]*timing\(\)\s*\{}
+  set pieces {}
+  set groups {}
+  set pos 0
+  while { [regexp -indices -start $pos $pattern $body match] } {
+    lassign $match start open
+    set close [matching_brace $body $open]
+    lappend pieces [string range $body $pos [expr { $start - 1 }]]
+    set group [string range $body $start $close]
+    set key {}
+    foreach attribute {related_pin timing_type timing_sense when} {
+      if { [regexp "\\n\[ \\t\]*$attribute\\s*:\\s*(\[^;\\n\]*);" $group -> value] } {
+        lappend key $value
+      } else {
+        lappend key {}
+      }
+    }
+    lappend groups [list [join $key \t] $group]
+    set pos [expr { $close + 1 }]
+  }
+  set tail [string range $body $pos end]
+  set sorted [lsort -command compare_groups $groups]
+  set out {}
+  foreach piece $pieces group $sorted {
+    append out $piece [lindex $group 1]
+  }
+  return $out$tail
+}
+proc compare_groups { a b } {
+  set order [string compare [lindex $a 0] [lindex $b 0]]
+  if { $order == 0 } {
+    set order [string compare [lindex $a 1] [lindex $b 1]]
+  }
+  return $order
+}
+
+proc canonical_timing_order { text } {
+  set pattern {\n[ \t]*pin\("[^"]*"\)\s*\{}
+  set out {}
+  set pos 0
+  while { [regexp -indices -start $pos $pattern $text match] } {
+    lassign $match start open
+    set close [matching_brace $text $open]
+    append out [string range $text $pos $open]
+    append out [sort_timing_groups [string range $text [expr { $open + 1 }] [expr { $close - 1 }]]]
+    set pos $close
+  }
+  append out [string range $text $pos end]
+  return $out
+}
+
 # Liberty model
 # The model's area is the die's, in place of the sum of the cells.
 set path $views_dir/gregale_$corner.lib
@@ -88,6 +168,7 @@ close $file
 if { [regsub {\n(\s*)area\s*:\s*[0-9.]+\s*;?\s*\n} $text "\n\\1area : [expr { $width * $height }] ;\n" text] != 1 } {
   error "$path has no cell area to set"
 }
+set text [canonical_timing_order $text]
 set file [open $path w]
 puts $file "/* gregale at $corner in func, written by flow/views_timing.tcl (OpenSTA write_timing_model) from 6_final.v and its extracted parasitics, one corner loaded, inputs without a driving cell */"
 puts -nonewline $file $text
