@@ -99,9 +99,9 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        delay itself, timed by ``scripts/output_fixed_delay.tcl`` at the
        fast corner alone on extracted parasitics without derating, from
        each bit's register to its pad, is under 0.5 ns on two bits of the
-       release run's database after its first ECO pass (``out_data[3]``
-       0.471 ns, ``out_data[30]`` 0.498 ns; ``out_data[31]`` 0.500 ns; the
-       later passes leave the nets at the pads as they are); the eight
+       final views of run ``release-1``, the layout of ``rebuild-10``
+       (``out_data[3]`` 0.471 ns, ``out_data[30]`` 0.498 ns;
+       ``out_data[31]`` 0.500 ns); the eight
        scan outputs in ``shift`` have 0.570 ns or more. The route stage's
        derated figure had named two bits at 0.484 and 0.488 ns. The delay
        cells go in at the clock tree on placement estimates and nothing

@@ -381,7 +381,7 @@ pad at the fast corner, to cover the pads' rise and fall difference into
 10 pF. Timed without derating on extracted parasitics,
 ``out_data[3]`` has 0.471 ns and ``out_data[30]`` 0.498 ns, and
 ``out_data[31]`` 0.500 ns (``scripts/output_fixed_delay.tcl``, on the
-release run's database after its first ECO pass). Sign-off's hold at the
+final views of run ``release-1``, the layout of ``rebuild-10``). Sign-off's hold at the
 pads is met all the same: the bus changes no earlier than 0.56 ns after
 ``out_clk`` at its pad at the fast corner, with 0.547 ns of hold slack
 against the 0.0 ns minimum output delay. A board that samples the bus

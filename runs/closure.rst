@@ -739,10 +739,38 @@ the first ECO pass took 67 minutes and the second 53. Where the two runs
 can be compared, the figures agree to the picosecond: -0.032 ns of setup
 at slow at the first extraction, hold +0.072 ns at fast, and +0.110,
 +0.214 and +0.211 ns after ECO passes 1, 2 and 3, as in ``rebuild-10``.
-When this record was written, the run was in its first touch-up round,
-before the merged GDS and the sign-off step, and had given no verdict.
-At that speed the whole run takes about eight hours, longer than a
-session.
+The touch-up rounds were quick (one clock pin buffered in the first, the
+next two unchanged), and the merged GDS was written at 02:15, 346 minutes
+after the start. ``make views`` built every view and read each back
+(GDS, LEF, both netlists, three SPEF, three SDC, two SDF and three Liberty
+models). The typical and fast Liberty models were byte for byte the
+committed ones.
+
+Sign-off's ``rebuilt`` check failed 4 of 5 on the slow model: its
+``out_clk`` pin has two timing groups, ``rising_edge`` and
+``falling_edge``, with the same values as the committed file's, but
+written in the opposite order, and the check compares the files entry by
+entry. OpenSTA's ``write_timing_model`` does not fix that order between
+runs. ``flow/views_timing.tcl`` now sorts each pin's timing groups
+(related pin, timing type, timing sense, condition, then the whole text);
+sorted, the committed slow model and ``release-1``'s are the same file.
+Commit 473d756 rewrites the three committed models with it from
+``release-1``'s netlist and parasitics, and sign-off's ``rebuilt``,
+run alone against them (``--only lock,rebuilt``), passes 5 of 5. Before
+it was stopped, ``release-1``'s sign-off had passed design, size,
+structure, equiv, antenna and crossings; with ``rebuilt`` failed, its
+commit could not give the release verdict, so the run was stopped at
+02:28 to free the machine for the next.
+
+Release run release-2
+---------------------
+
+``make signoff`` without ``--record`` in a clean clone of commit 473d756,
+which differs from f0b74df in the view writer's order, the committed
+Liberty models, the output bus measure and records; no flow stage's input
+changed. Started at 02:28 on 25 December on 8 flow threads. At
+``release-1``'s pace the flow takes about six hours and sign-off about
+three, more than one session.
 
 Output bus fixed delay
 ----------------------
@@ -754,10 +782,10 @@ without the SDC's 5% early derate, and ``make handoff`` runs it in ``func``
 and ``shift``. Before this, the figures in these records came from the
 route stage's look (derated, on its own extraction), and an earlier
 measure on ``rebuild-10``'s final views had kept the derate too. The
-script has not yet run on a final database; on views made from the
-release run's database after its first ECO pass (netlist written from it,
-parasitics extracted by ``flow/extract.tcl``), whose nets at the pads the
-later passes hold as they are, it gives:
+script gives the same figures on the final views of ``release-1`` (the
+layout of ``rebuild-10``; ``out_data[2]`` 0.541 ns there) as on views made
+from that run's database after its first ECO pass (netlist written from
+it, parasitics extracted by ``flow/extract.tcl``):
 
 .. list-table::
    :header-rows: 1

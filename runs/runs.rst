@@ -239,12 +239,22 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - 679,099
      - ``closure.rst``, ``signoff-9.txt``
-   * - release-1 (no verdict yet)
+   * - release-1 (stopped in sign-off)
      - clean clone of f0b74df, ``make signoff`` without ``--record``
-     - touch-up round 1 when recorded, before the merged GDS and sign-off
-     - +0.211 (ECO pass 3, extracted)
+     - final GDS and views; sign-off's ``rebuilt`` failed on the order of two Liberty timing groups (fixed in 473d756), stopped after six more checks passed
+     - +0.211 (last touch-up round, extracted)
      - 0
-     - +0.073 at fast (ECO pass 3, extracted)
+     - +0.073 at fast (extracted)
+     - -
+     - -
+     - -
+     - ``closure.rst``
+   * - release-2 (under way)
+     - clean clone of 473d756, ``make signoff`` without ``--record``
+     - started 02:28 on 25 December
+     - -
+     - -
+     - -
      - -
      - -
      - -

@@ -72,7 +72,7 @@ the record) from `rebuild-10`, and sign-off's `rebuilt` check, run alone
 on that run's build, then passes 5 of 5. The release run, a whole
 `make signoff` without `--record` on one commit, which would show the
 verdict with the renewed views and compare the figures with the record,
-has started once and not yet given a verdict (below).
+has not yet given a verdict (below).
 
 Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
 
@@ -116,10 +116,10 @@ Open:
   delay at the fast corner. `scripts/output_fixed_delay.tcl` times it at
   the fast corner alone on extracted parasitics, without derating, from
   each bit's register output to its pad's input; `make handoff` runs it
-  (`handoff-bus`) and fails while a bit is short. On the release run's
-  database after its first ECO pass (the passes after it leave the nets
-  at the pads as they are) two bits fall short, `out_data[3]` 0.471 ns
-  and `out_data[30]` 0.498 ns, and `out_data[31]` is at 0.500 ns; with
+  (`handoff-bus`) and fails while a bit is short. On the final views of
+  run `release-1` (the same layout as `rebuild-10`'s) two bits fall
+  short, `out_data[3]` 0.471 ns and `out_data[30]` 0.498 ns, and
+  `out_data[31]` is at 0.500 ns; with
   the SDC's 5% early derate the three read 0.447, 0.474 and 0.475 ns, as
   an earlier measure on `rebuild-10`'s final views found. The eight scan
   outputs in `shift` have 0.570 ns or more. The route stage's figure,
@@ -140,13 +140,23 @@ Open:
 * The release run. Run `release-1`, `make signoff` without `--record` in
   a clean clone of commit f0b74df (the flow, record and views of
   `rebuild-10`), started at 20:29 on 24 December. On that session's
-  machine the flow ran at about half the speed of `rebuild-10`'s (routed
-  database after 165 minutes, ECO passes of 53 to 67 minutes), so the
-  whole run, about eight hours there, does not fit in one session. Its
-  figures so far equal `rebuild-10`'s to the picosecond (-0.032 ns of
-  setup at the first extraction). It has given no verdict: release 1.0
-  is not tagged, and `make handoff` has not run on its database
-  (`runs/closure.rst`).
+  machine the flow ran at less than half the speed of `rebuild-10`'s: it
+  reached the merged GDS after 346 minutes (149 in `rebuild-10`), with
+  every stage figure equal to `rebuild-10`'s (setup +0.211 ns after the
+  ECO passes, hold +0.073 ns). Its views were built and read back, and
+  its output bus measure gave `out_data[3]` 0.471 ns and `out_data[30]`
+  0.498 ns on the final views, as on the ECO pass 1 database. Sign-off's
+  `rebuilt` check then failed 4 of 5: the slow Liberty model's two
+  `out_clk` timing groups came out in the opposite order to the committed
+  file's, with the same values. Commit 473d756 makes the Liberty writer's
+  order fixed and rewrites the committed models with it; `rebuilt` then
+  passes 5 of 5 on `release-1`'s views. `release-1` was stopped during
+  sign-off (design, size, structure, equiv, antenna and crossings had
+  passed), since its commit can no longer pass `rebuilt`. Run `release-2`,
+  the same on a clean clone of commit 473d756, started at 02:28 on 25
+  December; at about nine hours on such a machine it cannot end in one
+  session. Release 1.0 is not tagged, and `make handoff` has not run on a
+  release database (`runs/closure.rst`).
 
 ## Hand-off views
 
