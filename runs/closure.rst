@@ -736,9 +736,11 @@ flow threads. The machine of that session ran the flow at about half the
 speed of ``rebuild-10``'s: the routing stage ended at 23:13 (the routed
 database after 165 minutes; ``rebuild-10`` reached the merged GDS in 149),
 the first ECO pass took 67 minutes and the second 53. Where the two runs
-can be compared, the figures agree to the picosecond: -0.032 ns of setup
-at slow at the first extraction, hold +0.072 ns at fast, and +0.110,
-+0.214 and +0.211 ns after ECO passes 1, 2 and 3, as in ``rebuild-10``.
+can be compared, the setup figures agree to the picosecond: -0.032 ns at
+slow at the first extraction and +0.110, +0.214 and +0.211 ns after ECO
+passes 1, 2 and 3, as in ``rebuild-10`` (hold at fast +0.072 ns at the
+first extraction, +0.073 ns after the passes; ``rebuild-10``'s record
+gives no hold figure for these stages).
 The touch-up rounds were quick (one clock pin buffered in the first, the
 next two unchanged), and the merged GDS was written at 02:15, 346 minutes
 after the start. ``make views`` built every view and read each back

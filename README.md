@@ -142,8 +142,8 @@ Open:
   `rebuild-10`), started at 20:29 on 24 December. On that session's
   machine the flow ran at less than half the speed of `rebuild-10`'s: it
   reached the merged GDS after 346 minutes (149 in `rebuild-10`), with
-  every stage figure equal to `rebuild-10`'s (setup +0.211 ns after the
-  ECO passes, hold +0.073 ns). Its views were built and read back, and
+  every setup figure that `rebuild-10`'s record gives equal to it (+0.211
+  ns at slow after the ECO passes; hold +0.073 ns at fast). Its views were built and read back, and
   its output bus measure gave `out_data[3]` 0.471 ns and `out_data[30]`
   0.498 ns on the final views, as on the ECO pass 1 database. Sign-off's
   `rebuilt` check then failed 4 of 5: the slow Liberty model's two
