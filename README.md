@@ -215,11 +215,9 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`) passed in a fresh clone of commit 0caf356
-with an empty `HOME` (25 minutes, beside the release run's flow; 16
-minutes alone on the faster machine of commit 0648adb); later commits
-change records, docs and `flow/output_delay.tcl`, which no make target
-runs.
+`make ci` (through `.ci/run`) passed in a fresh clone of commit cac8089
+with an empty `HOME` (25 minutes, beside a release run's flow; 16
+minutes alone on the faster machine of commit 0648adb).
 
 `build/` is a scratch folder. Long runs are kept outside the checkout by
 making it a link to a folder under `/var/cache`.
