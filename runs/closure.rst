@@ -762,7 +762,11 @@ run alone against them (``--only lock,rebuilt``), passes 5 of 5. Before
 it was stopped, ``release-1``'s sign-off had passed design, size,
 structure, equiv, antenna and crossings; with ``rebuilt`` failed, its
 commit could not give the release verdict, so the run was stopped at
-02:28 to free the machine for the next.
+02:28 to free the machine for the next. Sign-off's ``routing`` check was
+then run alone on its final database (``--only routing``, 2 jobs, 21
+minutes): 5 of 6 items passed, and ``top_layer`` named the same 75 signal
+ports' pins on their bond pads as in every run before; routed wirelength
+3,328,900 um.
 
 Release run release-2
 ---------------------

@@ -110,7 +110,9 @@ Open:
   bond pads (TopMetal2) as signals above Metal5. This row of
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
-  every sign-off run, unchanged.
+  every sign-off run, unchanged, and once more on 25 December on
+  `release-1`'s final database (`signoff run --only routing`: 5 of 6, the
+  same 75 pins; routed wirelength 3,328,900 um, as in `rebuild-10`).
 * Output bus fixed delay (review finding 9). The specification gives
   every output data bit, scan outputs included, at least 0.5 ns of fixed
   delay at the fast corner. `scripts/output_fixed_delay.tcl` times it at
