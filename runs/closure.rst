@@ -776,7 +776,7 @@ which differs from f0b74df in the view writer's order, the committed
 Liberty models, the output bus measure and records; no flow stage's input
 changed. Started at 02:28 on 25 December on 8 flow threads. At
 ``release-1``'s pace the flow takes about six hours and sign-off about
-three, more than one session. At 03:24 it was in detailed routing; its
+three, more than one session. At 03:22 it was in detailed routing; its
 databases through global routing were byte for byte
 ``release-1``'s (the synthesised netlist differs only in the clone's path in its source attributes).
 
