@@ -42,7 +42,12 @@ $(FLOW_BUILD)/5_eco5.odb: $(FLOW_BUILD)/5_eco4.odb $(FLOW_DIR)/eco.tcl $(FLOW_DI
 $(FLOW_BUILD)/5_eco6.odb: $(FLOW_BUILD)/5_eco5.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 	export ECO_IN=5_eco5 ECO_OUT=5_eco6 ECO_LAST=1 ECO_TOUCHUP=1 && $(call backend_stage,eco.tcl,5_eco6)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco6.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)
+# Output bus: a delay cell on each bit that routing left under its fixed
+# delay (review finding 9)
+$(FLOW_BUILD)/5_bus.odb: $(FLOW_BUILD)/5_eco6.odb $(FLOW_DIR)/output_delay.tcl $(FLOW_DIR)/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC)
+	$(call backend_stage,output_delay.tcl,5_bus)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_bus.odb $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON)
 	$(call backend_stage,finish.tcl,6_final)
 
 # The GDS: cells streamed in, then IHP's seal ring around the die, then
@@ -57,10 +62,11 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/gds.py
 	cd $(FLOW_BUILD) && $(KLAYOUT) -b -r $(FLOW_DIR)/gds.py -rd step=fill -rd def_file=6_final.def \
 	  -rd input_file=6_sealed.gds -rd output=6_final.gds > logs/6_gds_fill.log 2>&1
 
-.PHONY: back-scan back-cts back-route back-eco back-final back-gds
+.PHONY: back-scan back-cts back-route back-eco back-bus back-final back-gds
 back-scan: $(FLOW_BUILD)/3_scan.odb
 back-cts: $(FLOW_BUILD)/4_cts.odb
 back-route: $(FLOW_BUILD)/5_route.odb
 back-eco: $(FLOW_BUILD)/5_eco6.odb
+back-bus: $(FLOW_BUILD)/5_bus.odb
 back-final: $(FLOW_BUILD)/6_final.gds
 back-gds: $(FLOW_BUILD)/6_final.gds

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 5_eco6
+read_stage 5_bus
 check_placement
 
 write_stage 6_final

@@ -1,8 +1,8 @@
-# Output bus fixed delay on the routed gregale (stage 5_bus), on trial
+# Output bus fixed delay on the routed gregale (stage 5_bus)
 #
-# Not yet part of the flow: no make target reads or writes 5_bus, and
-# flow/finish.tcl reads 5_eco6. Tried on run release-1's database after
-# its first ECO pass (runs/closure.rst).
+# Runs after the last ECO round (5_eco6); flow/finish.tcl reads its
+# output. Tried by hand on run release-1's database after its first ECO
+# pass before it joined the flow (runs/closure.rst).
 #
 # The specification gives every output data bit at least 0.5 ns of fixed
 # delay from its register to its pad at the fast corner (design review
@@ -220,10 +220,23 @@ global_connect
 check_placement
 write_stage $stage_out
 
-# Measured again on the new extraction
+# Measured again on the new extraction, then the design's slack
 extract_corners $build_dir/$stage_out.odb after
 puts $report [report_bits "Output bus fixed delay at fast, extracted, after ($stage_out)" $bits]
 set short [short_bits $bits $bound]
+# The rest of the design, with the bus left out as in the ECO passes (its
+# out_clk latency is not timed right with both corners loaded)
+set_false_path -to [get_ports {out_valid out_data[*]}]
+set slack_lines {}
+foreach corner {slow fast} {
+  lappend slack_lines [format "  %s: setup WNS %.3f, hold WNS %.3f" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+puts $report "Slack after the edit, extracted (output bus left out as in the flow)\n[join $slack_lines \n]"
+puts [join $slack_lines \n]
+if { [sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0 } {
+  error "negative slack after the output bus edit: [join $slack_lines {; }]"
+}
 close $report
 puts [exec cat $report_dir/${stage_out}.rpt]
 if { [llength $short] > 0 } {
