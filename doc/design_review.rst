@@ -98,16 +98,19 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        mode at any corner (``signoff-9``: +0.547 ns at fast). The fixed
        delay itself, timed by ``scripts/output_fixed_delay.tcl`` at the
        fast corner alone on extracted parasitics without derating, from
-       each bit's register to its pad, is under 0.5 ns on two bits of the
-       final views of run ``release-1``, the layout of ``rebuild-10``
+       each bit's register to its pad, was under 0.5 ns on two bits of
+       the final views of run ``release-1``, the layout of ``rebuild-10``
        (``out_data[3]`` 0.471 ns, ``out_data[30]`` 0.498 ns;
-       ``out_data[31]`` 0.500 ns); the eight
-       scan outputs in ``shift`` have 0.570 ns or more. The route stage's
-       derated figure had named two bits at 0.484 and 0.488 ns. The delay
-       cells go in at the clock tree on placement estimates and nothing
-       adds to them after routing, so the fix's 0.5 ns is not met on those
-       bits (open, in the README), while the hold that it protects is
-       met. ``make handoff`` runs the script (``handoff-bus``), which
+       ``out_data[31]`` 0.500 ns), since the clock tree stage sizes the
+       delay on placement estimates that routing lowers. Since commit
+       637511f the flow adds a delay cell after routing to each bit under
+       0.55 ns (stage 5_bus, ``flow/output_delay.tcl``); on trial
+       ``bus-1`` (that stage on ``release-1``'s last ECO database) every
+       bit has 0.590 ns or more in ``func`` and the eight scan outputs
+       0.572 ns or more in ``shift`` (``runs/output_fixed_delay-bus-1.txt``).
+       The release run's ``make handoff`` has not yet run on the stage's
+       result (open, in the README). ``make handoff`` runs the script
+       (``handoff-bus``), which
        fails on a bit under 0.5 ns
    * - 10
      - Macro input hold of 0.85 to 1.0 ns at the slow corner is not

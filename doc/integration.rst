@@ -375,18 +375,22 @@ port's bond-pad pin from routing, so the item stands in
 check (``scripts/layout_checks.tcl``, ``signal_layers``) stands in for it.
 That check finds no routed shape of any net above Metal5.
 
-The output bus's fixed delay is short of the specification on two bits.
-Each output data bit should have at least 0.5 ns from its register to its
-pad at the fast corner, to cover the pads' rise and fall difference into
-10 pF. Timed without derating on extracted parasitics,
-``out_data[3]`` has 0.471 ns and ``out_data[30]`` 0.498 ns, and
-``out_data[31]`` 0.500 ns (``scripts/output_fixed_delay.tcl``, on the
-final views of run ``release-1``, the layout of ``rebuild-10``). Sign-off's hold at the
-pads is met all the same: the bus changes no earlier than 0.56 ns after
-``out_clk`` at its pad at the fast corner, with 0.547 ns of hold slack
-against the 0.0 ns minimum output delay. A board that samples the bus
-with ``out_clk`` therefore keeps its hold margin, but at fast those bits
-have less margin than the specification budgets.
+The output bus's fixed delay. Each output data bit should have at least
+0.5 ns from its register to its pad at the fast corner, to cover the
+pads' rise and fall difference into 10 pF. In the layout of run
+``rebuild-10`` two bits fell short (timed without derating on extracted
+parasitics by ``scripts/output_fixed_delay.tcl``: ``out_data[3]``
+0.471 ns, ``out_data[30]`` 0.498 ns, ``out_data[31]`` 0.500 ns), although
+sign-off's hold at the pads was met by 0.547 ns. Since commit 637511f the
+flow has a stage after routing, ``flow/output_delay.tcl``, that adds a
+delay cell after the register of each bit under 0.55 ns. Run on a copy of
+``release-1``'s last database before the finish (trial ``bus-1``) it added
+six cells, and every bit then had 0.590 ns or more in ``func`` and
+0.572 ns or more on the eight scan outputs in ``shift``; at the pads the
+bus then changes from 0.62 ns and is valid by 4.50 ns after each edge of
+``out_clk`` over the three corners (setup +1.199 ns at slow). Those are
+the trial's figures; the release run's replace them when it has given its
+verdict.
 
 The hand-off simulations with SDF in Icarus apply delays but check no
 setup or hold. Icarus takes neither the kit's timing checks nor its
@@ -400,7 +404,8 @@ Run figures
 Every figure below comes from run ``rebuild-10`` (``make signoff`` on a
 clean clone of commit c824ca3, the frozen RTL and the final flow), its
 sign-off run ``signoff-9`` and ``make handoff`` on its database, unless
-the row says otherwise. A later run replaces this table.
+the row says otherwise. That layout has no output bus stage (above); the
+release run replaces this table.
 
 .. list-table::
    :header-rows: 1

@@ -912,8 +912,84 @@ timed the output bus by hand; read afterwards with both extracted
 corners and the bus left out as in the ECO passes, the rest of the design
 keeps setup +0.110 ns at slow and hold +0.073 ns at fast, the figures of
 its input. Sign-off has not been run on it. Branch ``output-bus-stage``
-wires the stage into the flow (5_bus after the last touch-up round, read
-by ``flow/finish.tcl``) and adds that slack check to it; it has not run. To use the stage, the
-flow reads 5_bus into ``flow/finish.tcl``; that changes the layout from
-which ``runs/signoff.csv`` and the committed views come, so it needs a
-run with ``--record`` and then a release run.
+wired the stage into the flow (5_bus after the last touch-up round, read
+by ``flow/finish.tcl``) and added that slack check to it; commit 637511f
+brings that into the flow (below).
+
+Output bus stage in the flow (trial bus-1)
+------------------------------------------
+
+Commit 637511f makes 5_bus a flow stage: ``flow/backend.mk`` builds it
+from 5_eco6 with ``flow/output_delay.tcl``, and ``flow/finish.tcl``
+reads it. The flow's stages up to 5_eco6 are unchanged, and their
+results repeat exactly on the pinned thread count (release-2's databases
+through global routing were byte for byte release-1's), so the stage was
+first run, with the flow's 6 threads, on a copy of release-1's 5_eco6
+(trial ``bus-1``, 35 minutes), followed by the finish, the GDS steps and
+``make views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - measure before (derated, as the stage measures)
+     - 6 bits under 0.55 ns: ``out_data[3]`` 0.447, ``[30]`` 0.474,
+       ``[31]`` 0.475, ``[2]`` 0.514, ``[1]`` 0.517, ``[0]`` 0.540
+   * - delay cells
+     - 6 ``sg13g2_dlygate4sd3_1`` added; 12 nets routed again
+   * - routing
+     - no router marker; 2 antenna nets after routing, none after one
+       round of repair
+   * - measure after (derated)
+     - every bit 0.561 ns or more; the six bits 0.724 to 0.772 ns
+   * - slack after the edit (both extracted corners, the bus left out as
+       in the ECO passes)
+     - setup +0.211 ns at slow, hold +0.073 ns at fast: its input's
+   * - ``make views``
+     - every view built and read back; LEF and pad table byte for byte
+       the committed ones, the Liberty models changed in the bus's arcs
+       (commit 637511f commits them)
+   * - ``handoff-bus`` (``scripts/output_fixed_delay.tcl``) on the views
+     - ``func`` 0.590 ns or more on all 33 ports, ``shift`` 0.572 ns or
+       more on the 8 scan outputs: PASS in both
+       (``output_fixed_delay-bus-1.txt``)
+   * - ``handoff-pads`` on the views
+     - every interface PASS at the three corners; the output bus changes
+       from 0.62 ns and is valid by 4.50 ns after each ``out_clk`` edge
+       (setup +1.199 ns at slow, 1.496 before; hold +0.622 ns at fast)
+   * - sign-off ``lock,rebuilt`` against commit 637511f's views
+     - 2 of 2 and 5 of 5 passed
+
+Sign-off's record check holds the run's main figures within 2% of
+``runs/signoff.csv`` (a slack within 2% of the period); six cells move no
+main figure by that much, so the release run, without ``--record``,
+decides whether the record of ``rebuild-10`` still stands.
+
+Release run release-2, stopped
+------------------------------
+
+The session's close ended release-2 in detailed routing. ``make signoff``
+was started again in the same clone at 03:50 on 25 December and went on
+from the clock tree's database; at 04:45 it was stopped in routing, since
+commit 637511f changes the flow after the ECO passes and the committed
+Liberty models, so 473d756 can no longer give the release verdict.
+
+Release run release-3
+---------------------
+
+``make signoff`` without ``--record`` in a clean clone of commit 637511f,
+started at 04:41 on 25 December with the flow's pinned threads (8 in the ORFS stages, 6 in the back end). On this
+session's machine (the same kind as release-1's) the flow takes about
+six hours and sign-off about three, longer than a session; the build
+stays under ``/var/cache`` and ``make signoff`` goes on from the last
+stage's database in the same clone.
+
+Routing's top layer, tried again
+--------------------------------
+
+Sign-off's ``routing`` check was run alone on release-1's final database
+(``--only routing``, 4 jobs, 817 s) on 25 December: 5 of 6 items passed;
+``top_layer`` names the same 75 signal ports' pins on their TopMetal2
+bond pads; routed wirelength 3,328,900 um, no router violation. The
+'tool:' row stays.

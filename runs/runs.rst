@@ -249,9 +249,29 @@ number of iterations. A dash means the stage did not produce that figure.
      - -
      - -
      - ``closure.rst``
-   * - release-2 (under way)
+   * - release-2 (stopped in routing)
      - clean clone of 473d756, ``make signoff`` without ``--record``
-     - started 02:28 on 25 December
+     - started 02:28 on 25 December; ended by the session's close in detailed routing, resumed at 03:50 and stopped at 04:45 in routing, when the output bus stage joined the flow (637511f)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure.rst``
+   * - bus-1 (trial)
+     - 637511f's stage 5_bus, then finish, GDS and ``make views``, on a copy of release-1's 5_eco6 (6 threads)
+     - final GDS and views; 6 delay cells, no router marker, no antenna net; ``rebuilt`` 5 of 5 against the renewed Liberty models
+     - +0.211 (5_bus, extracted)
+     - 0
+     - +0.073 at fast (extracted)
+     - none
+     - none (router)
+     - -
+     - ``closure.rst``, ``output_fixed_delay-bus-1.txt``
+   * - release-3 (under way)
+     - clean clone of 637511f, ``make signoff`` without ``--record``
+     - started 04:41 on 25 December
      - -
      - -
      - -

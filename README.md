@@ -51,8 +51,12 @@ another run. Bench figures are from sign-off's `bench` check on the RTL.
 **The chip is not signed off.** Only SIGNOFF PASS is signed off. The last
 whole run, `rebuild-10`, gave SIGNOFF FAIL on one check, `rebuilt`,
 because the committed Liberty views were still the previous run's; the
-views are now its own (written in a fixed order since commit 473d756). Routing's top layer, a 'tool:' row of
-`signoff/pending`, stays open.
+views are now its own (written in a fixed order since commit 473d756).
+Since commit 637511f the flow has a stage after routing that gives the
+output bus its fixed delay (review finding 9, below), and the committed
+Liberty models come from that stage's trial database. Routing's top
+layer, a 'tool:' row of `signoff/pending`, stays open. The release run
+on commit 637511f, `release-3`, is under way and has given no verdict.
 
 Run `rebuild-10` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone of commit c824ca3 (the frozen RTL, the fitted layer values, the
@@ -110,55 +114,44 @@ Open:
   bond pads (TopMetal2) as signals above Metal5. This row of
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
-  every sign-off run, unchanged, and once more on 25 December on
-  `release-1`'s final database (`signoff run --only routing`: 5 of 6, the
-  same 75 pins; routed wirelength 3,328,900 um, as in `rebuild-10`).
-* Output bus fixed delay (review finding 9). The specification gives
-  every output data bit, scan outputs included, at least 0.5 ns of fixed
-  delay at the fast corner. `scripts/output_fixed_delay.tcl` times it at
-  the fast corner alone on extracted parasitics, without derating, from
-  each bit's register output to its pad's input; `make handoff` runs it
-  (`handoff-bus`) and fails while a bit is short. On the final views of
-  run `release-1` (the same layout as `rebuild-10`'s) two bits fall
-  short, `out_data[3]` 0.471 ns and `out_data[30]` 0.498 ns, and
-  `out_data[31]` is at 0.500 ns; with
-  the SDC's 5% early derate the three read 0.447, 0.474 and 0.475 ns, as
-  an earlier measure on `rebuild-10`'s final views found. The eight scan
-  outputs in `shift` have 0.570 ns or more. The route stage's figure,
-  quoted here before, named two bits at 0.484 and 0.488 ns. The delay
-  cells go in at the clock-tree stage on placement estimates and nothing
-  adds to them after routing. Sign-off's output hold at fast is met by
-  0.547 ns, and the bus changes no earlier than 0.56 ns after `out_clk`
-  at its pad (`pad_timing_report.txt`), so the pads' 0.4 ns rise and
-  fall difference is covered, but the budget is not met on those bits.
-  The cause is that the clock-tree stage sizes the delay on placement
-  estimates that overstate these nets by 0.1 to 0.13 ns at fast. A stage
-  after routing, `flow/output_delay.tcl`, adds a delay cell to each short
-  bit; tried by hand on the release run's ECO pass 1 database it left no
-  bit under 0.588 ns and no router marker (`runs/closure.rst`), but it is
-  not in the flow: adopting it needs a `--record` run and a release run.
+  every sign-off run, unchanged, and twice more on `release-1`'s final
+  database (`signoff run --only routing`, the second time at 03:52 on
+  25 December with `signoff` 1.6d: 5 of 6, the same 75 pins; routed
+  wirelength 3,328,900 um, as in `rebuild-10`).
+* Output bus fixed delay (review finding 9): fixed in the flow, not yet
+  in a release run. The specification gives every output data bit, scan
+  outputs included, at least 0.5 ns of fixed delay at the fast corner.
+  `scripts/output_fixed_delay.tcl` times it at the fast corner alone on
+  extracted parasitics, without derating, from each bit's register output
+  to its pad's input; `make handoff` runs it (`handoff-bus`) and fails
+  while a bit is short. In the layout of `rebuild-10` (final views of
+  `release-1`) two bits fell short, `out_data[3]` 0.471 ns and
+  `out_data[30]` 0.498 ns, with `out_data[31]` at 0.500 ns, because the
+  clock-tree stage sizes the delay on placement estimates that overstate
+  these nets by 0.1 to 0.13 ns at fast; sign-off's output hold at fast
+  was met by 0.547 ns all the same. Commit 637511f adds stage 5_bus
+  (`flow/output_delay.tcl`) after the last touch-up round: it measures
+  each bit on the extraction and puts a delay cell after the register of
+  each bit under 0.55 ns. On trial `bus-1` (the stage, the finish and
+  `make views` on a copy of `release-1`'s last ECO database, which the
+  flow repeats exactly) it added six cells with no router marker and no
+  antenna net, left setup +0.211 ns and hold +0.073 ns as they were, and
+  every bit then had 0.590 ns or more (`handoff-bus` PASS in `func` and
+  `shift`, `runs/output_fixed_delay-bus-1.txt`).
 * Mutant 18 survives: the BIST collar's port B data register has no reset,
   and its reset value never reaches an output (argued equivalent).
-* The release run. Run `release-1`, `make signoff` without `--record` in
-  a clean clone of commit f0b74df (the flow, record and views of
-  `rebuild-10`), started at 20:29 on 24 December. On that session's
-  machine the flow ran at less than half the speed of `rebuild-10`'s: it
-  reached the merged GDS after 346 minutes (149 in `rebuild-10`), with
-  every setup figure that `rebuild-10`'s record gives equal to it (+0.211
-  ns at slow after the ECO passes; hold +0.073 ns at fast). Its views were built and read back, and
-  its output bus measure gave `out_data[3]` 0.471 ns and `out_data[30]`
-  0.498 ns on the final views, as on the ECO pass 1 database. Sign-off's
-  `rebuilt` check then failed 4 of 5: the slow Liberty model's two
-  `out_clk` timing groups came out in the opposite order to the committed
-  file's, with the same values. Commit 473d756 makes the Liberty writer's
-  order fixed and rewrites the committed models with it; `rebuilt` then
-  passes 5 of 5 on `release-1`'s views. `release-1` was stopped during
-  sign-off (design, size, structure, equiv, antenna and crossings had
-  passed), since its commit can no longer pass `rebuilt`. Run `release-2`,
-  the same on a clean clone of commit 473d756, started at 02:28 on 25
-  December; at about nine hours on such a machine it cannot end in one
-  session. Release 1.0 is not tagged, and `make handoff` has not run on a
-  release database (`runs/closure.rst`).
+* The release run. Run `release-1` (clean clone of f0b74df) reached its
+  views, and sign-off's `rebuilt` check failed on the order of two
+  Liberty timing groups; commit 473d756 fixed the order, and `release-1`
+  was stopped. Run `release-2` (clean clone of 473d756) was stopped in
+  routing when the output bus stage joined the flow. Run `release-3`,
+  `make signoff` without `--record` in a clean clone of commit 637511f,
+  started at 04:41 on 25 December. On this session's machine the flow
+  takes about six hours and sign-off about three, more than a session:
+  the build is kept under `/var/cache`, and `make signoff` goes on from
+  the last stage's database in the same clone. Release 1.0 is not
+  tagged, and `make handoff` has not run on a release database
+  (`runs/closure.rst`).
 
 ## Hand-off views
 
@@ -170,16 +163,16 @@ typical and fast (`gregale_<corner>.lib`, each written with only its
 corner loaded), SPEF at the three corners, the SDC of `func`, `shift` and
 `mbist` as sign-off reads them, SDF at slow and fast, the pad table and
 the scan chains. The LEF, the Liberty models and the pad table are
-committed under `views/` (the LEF and pad table generated by `make views`
-from run `rebuild-10`'s database; the Liberty models by its timing step,
-`flow/views_timing.tcl`, from run `release-1`'s netlist and parasitics,
-the same layout), and sign-off's `rebuilt` check holds them equal to the
-ones that a run builds. `make handoff` writes the IR, decap and
+committed under `views/` (generated by `make views` from the final
+database of trial `bus-1`, the flow of commit 637511f on `release-1`'s
+last ECO database; the LEF and pad table are byte for byte those of
+`rebuild-10`), and sign-off's `rebuilt` check holds them equal to the
+ones that a run builds (5 of 5 on `bus-1`'s views). `make handoff` writes the IR, decap and
 spare-cell reports, the interface timing at the pads, the output bus's
 fixed delay and the netlist simulations into `build/handoff/`; on run
 `rebuild-10`'s database every report passed (excerpt in
 `runs/handoff-10.txt`); the fixed-delay report, added since, fails on
-that layout (two bits, above). `doc/integration.rst` is for bonding
+that layout (two bits, above) and passes on `bus-1`'s views. `doc/integration.rst` is for bonding
 and board layout.
 
 ## Layout of the repository
@@ -214,7 +207,7 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 |---|---|
 | `make ci` | the test command: model tests, each own check on its faulty input (`own-check-faults`), sign-off of design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make flow-place` | synthesis, floorplan, power grid and placement into `build/flow/` |
-| `make back-gds` | scan, clock tree, routing, the three ECO passes and up to three touch-up rounds on extracted parasitics, fill and the merged GDS after placement |
+| `make back-gds` | scan, clock tree, routing, the three ECO passes and up to three touch-up rounds on extracted parasitics, the output bus's delay cells, fill and the merged GDS after placement |
 | `make signoff` | the whole sign-off on the final database, then the project's own checks |
 | `make views` | the hand-off views into `build/views/` from the final database, each read back by the tool that uses it (also run by `make signoff` before sign-off) |
 | `make handoff` | the hand-off reports into `build/handoff/`: IR, decap, spare cells, each interface's slack and window at the pads at every corner, and the MBIST and TAP simulations of the final netlist without delays and with SDF at slow and fast |
