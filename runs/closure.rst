@@ -966,6 +966,43 @@ Sign-off's record check holds the run's main figures within 2% of
 main figure by that much, so the release run, without ``--record``,
 decides whether the record of ``rebuild-10`` still stands.
 
+Sign-off on trial bus-1 (signoff-10)
+------------------------------------
+
+The whole sign-off (``signoff run`` with 8 jobs, then the own checks)
+was run in a clone of commit 637511f on ``bus-1``'s final database,
+while ``release-3`` ran its flow beside it. It took 3 hours 6 minutes,
+2 hours 53 of them in ``drc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - verdict
+     - SIGNOFF OPEN: 30 checks passed, ``routing`` open on its 'tool:'
+       row (``top_layer``, the 75 bond-pad pins) alone; frozen, levels
+       and faults not applicable
+   * - ``rebuilt``, ``record``
+     - 5 of 5 against the Liberty models of 637511f; 19 of 19 against
+       ``runs/signoff.csv`` (``rebuild-10``'s record)
+   * - setup, hold
+     - +0.211 ns at slow, +0.071 ns at fast, in every mode at every
+       corner
+   * - IR, power
+     - 0.778% of VDD at slow; 121.9 mW at the workload
+   * - DRC, LVS
+     - no marker; 23 of 23
+   * - cell area, wirelength
+     - 679,220 um2 (679,099 in ``rebuild-10``), 3.329 million um
+   * - own checks
+     - every one passed (four-state, netlist MBIST and TAP, latency,
+       layout, GDS, IR, scan shift)
+
+It is not the release verdict, since the flow before 5_bus ran in
+``release-1``'s clone of f0b74df; it shows what ``release-3`` should
+reach. Excerpt: ``signoff-10.txt``.
+
 Release run release-2, stopped
 ------------------------------
 

@@ -259,16 +259,16 @@ number of iterations. A dash means the stage did not produce that figure.
      - -
      - -
      - ``closure.rst``
-   * - bus-1 (trial)
+   * - bus-1 (trial) / signoff-10
      - 637511f's stage 5_bus, then finish, GDS and ``make views``, on a copy of release-1's 5_eco6 (6 threads)
-     - final GDS and views; 6 delay cells, no router marker, no antenna net; ``rebuilt`` 5 of 5 against the renewed Liberty models
-     - +0.211 (5_bus, extracted)
+     - final GDS and views; 6 delay cells; whole sign-off ``signoff-10`` in a clone of 637511f (SIGNOFF OPEN, routing ``top_layer`` alone; not a release run), own checks
+     - +0.211 (sign-off)
      - 0
-     - +0.073 at fast (extracted)
+     - met in every mode (+0.071 at fast)
      - none
-     - none (router)
-     - -
-     - ``closure.rst``, ``output_fixed_delay-bus-1.txt``
+     - none
+     - 679,220
+     - ``closure.rst``, ``signoff-10.txt``, ``output_fixed_delay-bus-1.txt``
    * - release-3 (under way)
      - clean clone of 637511f, ``make signoff`` without ``--record``
      - started 04:41 on 25 December

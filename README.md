@@ -40,6 +40,7 @@ another run. Bench figures are from sign-off's `bench` check on the RTL.
 | Decap | at least 5% of cell area | 53,424 cells, 660,032 um2, 49.3% of the standard-cell area | own layout check, rebuild-10 | met |
 | Power | - | 121.9 mW at the workload, slow corner | signoff-9 | - |
 | IR drop | 1.6% at the workload's power, slow corner | VDD 0.778% (8.40 mV at 1.08 V), VSS 0.655% | signoff-9 | met |
+| Output bus fixed delay | at least 0.5 ns at fast, register to pad, every output data bit | 0.590 ns worst in `func`, 0.572 ns in `shift` (0.471 ns in `rebuild-10`'s layout) | trial bus-1, `handoff-bus` | met on the trial; release run pending |
 | Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-9 | met |
 | Clock slew | 150 ps at typical | 136.8 ps worst | signoff-9 | met |
 | DRC, LVS | no error, no waiver | no marker; LVS 23 of 23 | signoff-9 | met |
@@ -57,6 +58,17 @@ output bus its fixed delay (review finding 9, below), and the committed
 Liberty models come from that stage's trial database. Routing's top
 layer, a 'tool:' row of `signoff/pending`, stays open. The release run
 on commit 637511f, `release-3`, is under way and has given no verdict.
+
+Sign-off run `signoff-10` judged the final database of trial `bus-1`
+(the output bus stage of commit 637511f, the finish, GDS and views on a
+copy of `release-1`'s last ECO database, which the flow repeats exactly)
+from a clone of 637511f: SIGNOFF OPEN, 30 checks passed, with routing's
+top layer, the 'tool:' row, as the only open item; `rebuilt` 5 of 5,
+`record` 19 of 19 against `runs/signoff.csv`, setup +0.211 ns at slow,
+hold +0.071 ns at fast, IR 0.778%, 121.9 mW, cell area 679,220 um2, and
+every own check passed (`runs/signoff-10.txt`). It is not the release
+verdict: the flow before the new stage ran in `release-1`'s clone of
+f0b74df, not in one clean clone of 637511f.
 
 Run `rebuild-10` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone of commit c824ca3 (the frozen RTL, the fitted layer values, the
