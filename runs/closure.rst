@@ -1003,6 +1003,14 @@ It is not the release verdict, since the flow before 5_bus ran in
 ``release-1``'s clone of f0b74df; it shows what ``release-3`` should
 reach. Excerpt: ``signoff-10.txt``.
 
+``make handoff`` then ran on the same database and views with
+``signoff-10``'s folder for the IR report: every report passed (IR
+0.778%, decap 49.28%, spare-cell reach 168.3 um, every interface at the
+pads at the three corners, the output bus's fixed delay in ``func`` and
+``shift``, and the TAP, MBIST, planted-fault and reset simulations
+without delays and with the SDF at slow and fast). Excerpt:
+``handoff-bus-1.txt``.
+
 Release run release-2, stopped
 ------------------------------
 

@@ -184,7 +184,9 @@ spare-cell reports, the interface timing at the pads, the output bus's
 fixed delay and the netlist simulations into `build/handoff/`; on run
 `rebuild-10`'s database every report passed (excerpt in
 `runs/handoff-10.txt`); the fixed-delay report, added since, fails on
-that layout (two bits, above) and passes on `bus-1`'s views. `doc/integration.rst` is for bonding
+that layout (two bits, above). On trial `bus-1`'s database, with
+sign-off run `signoff-10` for the IR report, every report passed, the
+fixed-delay report included (`runs/handoff-bus-1.txt`). `doc/integration.rst` is for bonding
 and board layout.
 
 ## Layout of the repository
