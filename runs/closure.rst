@@ -1030,6 +1030,14 @@ six hours and sign-off about three, longer than a session; the build
 stays under ``/var/cache`` and ``make signoff`` goes on from the last
 stage's database in the same clone.
 
+Progress when this record was written (08:55 on 25 December): global
+routing at 05:02, detailed routing at 06:17, the route stage at 06:58,
+ECO passes 1 and 2 at 08:05 and 08:37. Its figures equal ``release-1``'s
+where both have them: setup -0.032 ns at slow at the first extraction,
++0.110 ns after pass 1 and +0.214 ns after pass 2; hold +0.073 ns at
+fast. A copy of its build folder as it stood after pass 2 is kept
+outside ``/var/cache``. It has given no verdict.
+
 Routing's top layer, tried again
 --------------------------------
 
