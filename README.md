@@ -228,9 +228,10 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`) passed in a fresh clone of commit cac8089
-with an empty `HOME` (25 minutes, beside a release run's flow; 16
-minutes alone on the faster machine of commit 0648adb).
+`make ci` (through `.ci/run`) passed in a fresh clone of commit 744dbfb
+with an empty `HOME` (23 minutes, beside a release run's flow and a
+sign-off run; 16 minutes alone on the faster machine of commit 0648adb);
+later commits change records and docs only.
 
 `build/` is a scratch folder. Long runs are kept outside the checkout by
 making it a link to a folder under `/var/cache`.
