@@ -1030,12 +1030,14 @@ six hours and sign-off about three, longer than a session; the build
 stays under ``/var/cache`` and ``make signoff`` goes on from the last
 stage's database in the same clone.
 
-Progress when this record was written (08:55 on 25 December): global
+Progress when this record was written (09:25 on 25 December): global
 routing at 05:02, detailed routing at 06:17, the route stage at 06:58,
-ECO passes 1 and 2 at 08:05 and 08:37. Its figures equal ``release-1``'s
-where both have them: setup -0.032 ns at slow at the first extraction,
-+0.110 ns after pass 1 and +0.214 ns after pass 2; hold +0.073 ns at
-fast. A copy of its build folder as it stood after pass 2 is kept
+ECO passes 1, 2 and 3 at 08:05, 08:37 and 09:10, the last touch-up
+round at 09:22. Its figures equal ``release-1``'s: setup -0.032 ns at
+slow at the first extraction, +0.110, +0.214 and +0.211 ns after the
+passes; hold +0.073 ns at fast. Its 5_eco3 and 5_eco6 databases are byte
+for byte ``release-1``'s, so stage 5_bus starts from the input of trial
+``bus-1``. A copy of its build folder as it stood after 5_eco6 is kept
 outside ``/var/cache``. It has given no verdict.
 
 Routing's top layer, tried again
