@@ -1032,7 +1032,7 @@ stage's database in the same clone.
 
 Progress when this record was written (09:25 on 25 December): global
 routing at 05:02, detailed routing at 06:17, the route stage at 06:58,
-ECO passes 1, 2 and 3 at 08:05, 08:37 and 09:10, the last touch-up
+ECO passes 1, 2 and 3 at 08:05, 08:37 and 08:59, the last touch-up
 round at 09:22. Its figures equal ``release-1``'s: setup -0.032 ns at
 slow at the first extraction, +0.110, +0.214 and +0.211 ns after the
 passes; hold +0.073 ns at fast. Its 5_eco3 and 5_eco6 databases are byte
