@@ -1030,15 +1030,18 @@ six hours and sign-off about three, longer than a session; the build
 stays under ``/var/cache`` and ``make signoff`` goes on from the last
 stage's database in the same clone.
 
-Progress when this record was written (09:25 on 25 December): global
+Progress when this record was written (10:00 on 25 December): global
 routing at 05:02, detailed routing at 06:17, the route stage at 06:58,
 ECO passes 1, 2 and 3 at 08:05, 08:37 and 08:59, the last touch-up
 round at 09:22. Its figures equal ``release-1``'s: setup -0.032 ns at
 slow at the first extraction, +0.110, +0.214 and +0.211 ns after the
 passes; hold +0.073 ns at fast. Its 5_eco3 and 5_eco6 databases are byte
 for byte ``release-1``'s, so stage 5_bus starts from the input of trial
-``bus-1``. A copy of its build folder as it stood after 5_eco6 is kept
-outside ``/var/cache``. It has given no verdict.
+``bus-1``; its 5_bus and 6_final databases (09:49 and 09:50) and final
+netlist are byte for byte ``bus-1``'s, the database that ``signoff-10``
+judged. A copy of its build folder is kept outside ``/var/cache``. It
+has given no verdict: its own sign-off step, about three hours on this
+machine, comes after the GDS and the views.
 
 Routing's top layer, tried again
 --------------------------------
