@@ -161,8 +161,10 @@ Open:
   started at 04:41 on 25 December. On this session's machine the flow
   takes about six hours and sign-off about three, more than a session:
   the build is kept under `/var/cache`, and `make signoff` goes on from
-  the last stage's database in the same clone. Release 1.0 is not
-  tagged, and `make handoff` has not run on a release database
+  the last stage's database in the same clone. Its final database
+  (09:50 on 25 December) is byte for byte trial `bus-1`'s, which
+  `signoff-10` judged; its own sign-off step has not yet run to a
+  verdict. Release 1.0 is not tagged, and `make handoff` has not run on a release database
   (`runs/closure.rst`).
 
 ## Hand-off views
