@@ -401,11 +401,14 @@ report says what else Icarus could not annotate.
 Run figures
 -----------
 
-Every figure below comes from run ``rebuild-10`` (``make signoff`` on a
-clean clone of commit c824ca3, the frozen RTL and the final flow), its
-sign-off run ``signoff-9`` and ``make handoff`` on its database, unless
-the row says otherwise. That layout has no output bus stage (above); the
-release run replaces this table.
+Every figure below comes from trial ``bus-1`` (the flow of commit
+637511f: its output bus stage, the finish and ``make views`` on a copy of
+run ``release-1``'s last ECO database, which the flow repeats exactly),
+the sign-off run ``signoff-10`` on it and ``make handoff`` on its
+database (``runs/signoff-10.txt``, ``runs/handoff-bus-1.txt``). The
+release run ``release-3`` reached a final database byte for byte the
+same; its own sign-off and hand-off reports replace this table when they
+have run.
 
 .. list-table::
    :header-rows: 1
@@ -414,34 +417,35 @@ release run replaces this table.
      - Value
      - Source
    * - sign-off verdict
-     - SIGNOFF FAIL, 28 checks passed; failed ``rebuilt`` alone (the
-       committed Liberty models were the previous run's; since renewed
-       from this run), routing ``top_layer`` open
-     - ``signoff-9``
+     - SIGNOFF OPEN, 30 checks passed; routing ``top_layer`` open on its
+       'tool:' row alone (above); not a release verdict
+     - ``signoff-10``
    * - power at the workload (``test=workload``, 100 Mevents/s, ``func``,
        slow corner)
      - 121.9 mW
-     - ``signoff-9``, power
+     - ``signoff-10``, power
    * - static IR drop at the workload, slow corner
      - VDD 0.778% (8.40 mV), VSS 0.655% (7.07 mV), against 1.6% (2% at
        1.25 times the power)
-     - ``signoff-9``, ir
+     - ``signoff-10``, ir
    * - ``ev_clk`` skew at the port registers
      - 0.20 ns at slow (at most 0.5 ns)
-     - ``signoff-9``, clocks
+     - ``signoff-10``, clocks
    * - clock slew
      - 136.8 ps worst at typical (at most 150 ps)
-     - ``signoff-9``, clocks
+     - ``signoff-10``, clocks
    * - output bus into 10 pF against ``out_clk`` at its pad
-     - setup +1.496 ns at slow; hold +0.547 ns at fast (``shift``),
-       +0.572 ns (``func``). From the views (0.556 ns hold at fast there,
-       16 ps under sign-off's; slow agrees to the picosecond) the bus
-       changes from 0.56 ns and is valid by 4.20 ns after each edge over
-       the three corners
-     - ``signoff-9``, slack; ``pad_timing_report.txt``
+     - setup +1.199 ns at slow; hold +0.548 ns at fast (``shift``),
+       +0.636 ns (``func``). From the views the bus changes from 0.62 ns
+       and is valid by 4.50 ns after each edge over the three corners
+     - ``signoff-10``, slack; ``pad_timing_report.txt``
+   * - output bus fixed delay, register to pad at fast without derating
+     - 0.590 ns or more on the 33 ports in ``func``, 0.572 ns or more on
+       the 8 scan outputs in ``shift`` (at least 0.5 ns)
+     - ``output_fixed_delay_report.txt``
    * - event bus inputs against ``ev_clk`` at its pad
-     - setup +3.505 ns at slow, hold +0.369 ns at slow (the worst
-       corners): the chip needs them stable from 8.00 ns after an edge to
+     - setup +3.508 ns at slow, hold +0.366 ns at slow (the worst
+       corners): the chip needs them stable from 8.01 ns after an edge to
        0.63 ns after the next (the constraints ask 4.5 ns and 1.0 ns)
      - ``pad_timing_report.txt``
    * - ``jtag_tdo`` against ``jtag_tck`` at its pad
@@ -449,11 +453,11 @@ release run replaces this table.
        changes no earlier than 1.88 ns after it (fast)
      - ``pad_timing_report.txt``
    * - decap cells
-     - 53,424 cells, 660,032 um2, 49.3% of the standard-cell area
-     - ``rebuild-10``, ``scripts/layout_checks.tcl``
+     - 53,424 cells, 660,032 um2, 49.28% of the standard-cell area
+     - ``bus-1``, ``scripts/layout_checks.tcl``
    * - spare-cell reach
      - 74 groups, every cell within 168.3 um of one (limit 200 um)
-     - ``rebuild-10``, ``scripts/layout_checks.tcl``
+     - ``bus-1``, ``scripts/layout_checks.tcl``
    * - TAP and MBIST on the final netlist (IDCODE, BYPASS, MBIST, a fault
        planted in SRAM 5, ``rst_n`` during a run), MBIST run time
      - all pass without delays and with the SDF at slow and fast; MBIST
@@ -462,8 +466,8 @@ release run replaces this table.
      - ``make handoff``, ``netlist_sim_report.txt``
    * - scan chains
      - 8 chains of 573 to 576 flops, 4,595 in all; 576 shift cycles a load
-     - ``rebuild-10``, ``scan_chains.txt`` and the own scan check
+     - ``bus-1``, ``scan_chains.txt`` and the own scan check
    * - committed views (``views/``): LEF, Liberty models, pad table
      - written from the final database; sign-off's ``rebuilt`` passes 5
-       of 5 on them against this run's build
-     - ``rebuild-10``, ``make views``
+       of 5 on them against this build and ``release-3``'s
+     - ``bus-1``, ``make views``
