@@ -1043,6 +1043,17 @@ judged. A copy of its build folder is kept outside ``/var/cache``. It
 has given no verdict: its own sign-off step, about three hours on this
 machine, comes after the GDS and the views.
 
+``make views`` in the run rebuilt every view and read each back. The
+sign-off step started at about 10:04; by 11:08 every check but ``drc``
+and those that close a run (``goals``, ``record``) had given its line:
+``rebuilt`` 5 of 5, ``routing`` open on its 'tool:' row alone, and every
+other check passed (lock, design, size, structure, crossings, bench,
+equiv, antenna, placement, parasitics, electrical, slack, corners,
+coverage, grid, power, clocks, constrained, exceptions, sdc, macros, ir,
+gatesim, rtl, mutants, lvs). ``drc`` takes about three hours on this
+machine, so the session's end stops the step before its verdict, and
+the step runs again in full when ``make signoff`` goes on.
+
 Routing's top layer, tried again
 --------------------------------
 
