@@ -104,10 +104,13 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        ``out_data[31]`` 0.500 ns), since the clock tree stage sizes the
        delay on placement estimates that routing lowers. Since commit
        637511f the flow adds a delay cell after routing to each bit under
-       0.55 ns (stage 5_bus, ``flow/output_delay.tcl``); on trial
-       ``bus-1`` (that stage on ``release-1``'s last ECO database) every
-       bit has 0.590 ns or more in ``func`` and the eight scan outputs
-       0.572 ns or more in ``shift`` (``runs/output_fixed_delay-bus-1.txt``).
+       0.55 ns (stage 5_bus, ``flow/output_delay.tcl``); in the release
+       run ``release-3`` (clean clone of 637511f) every bit has 0.590 ns
+       or more in ``func`` and the eight scan outputs 0.572 ns or more in
+       ``shift`` (``make handoff``, ``runs/handoff-release-3.txt``; first
+       on trial ``bus-1``, ``runs/output_fixed_delay-bus-1.txt``), and
+       sign-off run ``signoff-11`` met the output hold at fast by
+       0.548 ns (``shift``) and 0.636 ns (``func``).
        The release run's ``make handoff`` has not yet run on the stage's
        result (open, in the README). ``make handoff`` runs the script
        (``handoff-bus``), which

@@ -383,14 +383,13 @@ parasitics by ``scripts/output_fixed_delay.tcl``: ``out_data[3]``
 0.471 ns, ``out_data[30]`` 0.498 ns, ``out_data[31]`` 0.500 ns), although
 sign-off's hold at the pads was met by 0.547 ns. Since commit 637511f the
 flow has a stage after routing, ``flow/output_delay.tcl``, that adds a
-delay cell after the register of each bit under 0.55 ns. Run on a copy of
-``release-1``'s last database before the finish (trial ``bus-1``) it added
-six cells, and every bit then had 0.590 ns or more in ``func`` and
-0.572 ns or more on the eight scan outputs in ``shift``; at the pads the
-bus then changes from 0.62 ns and is valid by 4.50 ns after each edge of
-``out_clk`` over the three corners (setup +1.199 ns at slow). Those are
-the trial's figures; the release run's replace them when it has given its
-verdict.
+delay cell after the register of each bit under 0.55 ns. In the release
+run ``release-3`` it added six cells, and every bit has 0.590 ns or more
+in ``func`` and 0.572 ns or more on the eight scan outputs in ``shift``;
+at the pads the bus changes from 0.62 ns and is valid by 4.50 ns after
+each edge of ``out_clk`` over the three corners (setup +1.199 ns at
+slow). The fixed delay is the project's own report in ``make handoff``;
+sign-off times the bus's hold at the pads, not the fixed delay itself.
 
 The hand-off simulations with SDF in Icarus apply delays but check no
 setup or hold. Icarus takes neither the kit's timing checks nor its
@@ -401,14 +400,11 @@ report says what else Icarus could not annotate.
 Run figures
 -----------
 
-Every figure below comes from trial ``bus-1`` (the flow of commit
-637511f: its output bus stage, the finish and ``make views`` on a copy of
-run ``release-1``'s last ECO database, which the flow repeats exactly),
-the sign-off run ``signoff-10`` on it and ``make handoff`` on its
-database (``runs/signoff-10.txt``, ``runs/handoff-bus-1.txt``). The
-release run ``release-3`` reached a final database byte for byte the
-same; its own sign-off and hand-off reports replace this table when they
-have run.
+Every figure below comes from the release run ``release-3``
+(``make signoff`` without ``--record`` in a clean clone of commit
+637511f, tag ``v1.0``), its sign-off run ``signoff-11`` and ``make
+handoff`` on its database (``runs/signoff-11.txt``,
+``runs/handoff-release-3.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -418,27 +414,27 @@ have run.
      - Source
    * - sign-off verdict
      - SIGNOFF OPEN, 30 checks passed; routing ``top_layer`` open on its
-       'tool:' row alone (above); not a release verdict
-     - ``signoff-10``
+       'tool:' row alone (above); the release verdict, not signed off
+     - ``signoff-11``
    * - power at the workload (``test=workload``, 100 Mevents/s, ``func``,
        slow corner)
      - 121.9 mW
-     - ``signoff-10``, power
+     - ``signoff-11``, power
    * - static IR drop at the workload, slow corner
      - VDD 0.778% (8.40 mV), VSS 0.655% (7.07 mV), against 1.6% (2% at
        1.25 times the power)
-     - ``signoff-10``, ir
+     - ``signoff-11``, ir
    * - ``ev_clk`` skew at the port registers
      - 0.20 ns at slow (at most 0.5 ns)
-     - ``signoff-10``, clocks
+     - ``signoff-11``, clocks
    * - clock slew
      - 136.8 ps worst at typical (at most 150 ps)
-     - ``signoff-10``, clocks
+     - ``signoff-11``, clocks
    * - output bus into 10 pF against ``out_clk`` at its pad
      - setup +1.199 ns at slow; hold +0.548 ns at fast (``shift``),
        +0.636 ns (``func``). From the views the bus changes from 0.62 ns
        and is valid by 4.50 ns after each edge over the three corners
-     - ``signoff-10``, slack; ``pad_timing_report.txt``
+     - ``signoff-11``, slack; ``pad_timing_report.txt``
    * - output bus fixed delay, register to pad at fast without derating
      - 0.590 ns or more on the 33 ports in ``func``, 0.572 ns or more on
        the 8 scan outputs in ``shift`` (at least 0.5 ns)
@@ -454,10 +450,10 @@ have run.
      - ``pad_timing_report.txt``
    * - decap cells
      - 53,424 cells, 660,032 um2, 49.28% of the standard-cell area
-     - ``bus-1``, ``scripts/layout_checks.tcl``
+     - ``release-3``, ``scripts/layout_checks.tcl``
    * - spare-cell reach
      - 74 groups, every cell within 168.3 um of one (limit 200 um)
-     - ``bus-1``, ``scripts/layout_checks.tcl``
+     - ``release-3``, ``scripts/layout_checks.tcl``
    * - TAP and MBIST on the final netlist (IDCODE, BYPASS, MBIST, a fault
        planted in SRAM 5, ``rst_n`` during a run), MBIST run time
      - all pass without delays and with the SDF at slow and fast; MBIST
@@ -466,8 +462,9 @@ have run.
      - ``make handoff``, ``netlist_sim_report.txt``
    * - scan chains
      - 8 chains of 573 to 576 flops, 4,595 in all; 576 shift cycles a load
-     - ``bus-1``, ``scan_chains.txt`` and the own scan check
+     - ``release-3``, ``scan_chains.txt`` and the own scan check
    * - committed views (``views/``): LEF, Liberty models, pad table
-     - written from the final database; sign-off's ``rebuilt`` passes 5
-       of 5 on them against this build and ``release-3``'s
-     - ``bus-1``, ``make views``
+     - written by ``make views`` from the final database of trial
+       ``bus-1``, which ``release-3`` repeats byte for byte; sign-off's
+       ``rebuilt`` passes 5 of 5 on them against ``release-3``'s views
+     - ``release-3``, ``make views``

@@ -994,7 +994,7 @@ while ``release-3`` ran its flow beside it. It took 3 hours 6 minutes,
    * - DRC, LVS
      - no marker; 23 of 23
    * - cell area, wirelength
-     - 679,220 um2 (679,099 in ``rebuild-10``), 3.329 million um
+     - 679,219 um2 (679,099 in ``rebuild-10``), 3.329 million um
    * - own checks
      - every one passed (four-state, netlist MBIST and TAP, latency,
        layout, GDS, IR, scan shift)
@@ -1020,8 +1020,8 @@ from the clock tree's database; at 04:45 it was stopped in routing, since
 commit 637511f changes the flow after the ECO passes and the committed
 Liberty models, so 473d756 can no longer give the release verdict.
 
-Release run release-3
----------------------
+Release run release-3 (release 1.0)
+-----------------------------------
 
 ``make signoff`` without ``--record`` in a clean clone of commit 637511f,
 started at 04:41 on 25 December with the flow's pinned threads (8 in the ORFS stages, 6 in the back end). On this
@@ -1053,6 +1053,61 @@ coverage, grid, power, clocks, constrained, exceptions, sdc, macros, ir,
 gatesim, rtl, mutants, lvs). ``drc`` takes about three hours on this
 machine, so the session's end stops the step before its verdict, and
 the step runs again in full when ``make signoff`` goes on.
+
+The next session started ``make signoff`` again in the same clone at
+12:01 on 25 December. (A ``make -n signoff`` at 11:31, meant to list
+what was left, ran the sign-off step itself, since the recipe's lines
+call ``$(MAKE)``; it was stopped after 30 minutes, before any verdict,
+and its folder was emptied by the run that followed.) The flow's
+stages were all up to date, so ``make views`` rebuilt the views from the
+final database and read each back, ``signoff run`` (8 jobs, sign-off run
+``signoff-11``) took 2 hours 42 minutes, 9,788 s of it in ``drc``, and
+the own checks followed; the step ended at about 14:53.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - verdict
+     - SIGNOFF OPEN: 30 checks passed, ``routing`` open on its 'tool:'
+       row (``top_layer``, the 75 bond-pad pins) alone; frozen, levels
+       and faults not applicable
+   * - ``rebuilt``, ``record``, ``goals``
+     - 5 of 5 against the committed views of 637511f; 19 of 19 against
+       ``runs/signoff.csv`` (``rebuild-10``'s record); 3 of 3, die
+       7,617,600 um2
+   * - setup, hold
+     - +0.211 ns at slow, +0.071 ns at fast, in every mode at every
+       corner; the output bus's hold at fast +0.548 ns (``shift``),
+       +0.636 ns (``func``)
+   * - IR, power
+     - VDD 0.778% (8.40 mV), VSS 0.655% at slow; 121.9 mW at the workload
+   * - DRC, LVS
+     - no marker; 23 of 23
+   * - cell area, wirelength
+     - 679,219 um2, 3.329 million um; global routing with no overflow
+       at either route of the routing stage
+   * - own checks
+     - every one passed (four-state, netlist MBIST and TAP, latency,
+       layout, GDS, IR, scan shift)
+
+Every figure equals ``signoff-10``'s, as the final database is byte for
+byte ``bus-1``'s. Excerpt: ``signoff-11.txt``.
+
+``make handoff`` ran in the same clone twice. At 12:34, beside the
+sign-off step, every report passed but the IR report, which reads
+sign-off's ``report.json`` and found none yet, so the target failed.
+At 14:48, after the verdict, it ran again in full, with ``signoff-11``'s
+folder for the IR report, and every report passed: IR 0.778%, decap
+49.28%, spare-cell reach 168.3 um, every interface at the pads at the
+three corners, the output bus's fixed delay (0.590 ns or more on the 33
+ports in ``func``, 0.572 ns or more on the 8 scan outputs in ``shift``)
+and the TAP, MBIST, planted-fault and reset simulations without delays
+and with the SDF at slow and fast. Excerpt: ``handoff-release-3.txt``.
+
+Commit 637511f is tagged ``v1.0``. The release is not signed off: its one
+open item is routing's top layer, the 'tool:' row.
 
 Routing's top layer, tried again
 --------------------------------

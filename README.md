@@ -11,84 +11,97 @@ level, `gregale`, on IHP SG13G2 at 115 MHz: eight two-port 512 x 32 SRAMs,
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of run `rebuild-10` (`runs/routed.png`,
-made by `scripts/layout_picture.py`): the top level's routing on Metal2
-(blue), Metal3 (green), Metal4 (yellow) and Metal5 (red) and the grid's
-TopMetal1 and TopMetal2 straps (grey), with the eight macros, the pads and
-the keep-out in the south-west corner dark.
+The picture is the final layout of the release run `release-3` (commit
+637511f; `runs/routed.png`, made by `scripts/layout_picture.py`): the top
+level's routing on Metal2 (blue), Metal3 (green), Metal4 (yellow) and
+Metal5 (red) and the grid's TopMetal1 and TopMetal2 straps (grey), with
+the eight macros, the pads and the keep-out in the south-west corner dark.
 
 ## Targets and measured results
 
-Figures are sign-off's, from run `signoff-9` on the layout of run
-`rebuild-10` (`make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-commit c824ca3, the frozen RTL and the final flow), unless the row names
-another run. Bench figures are from sign-off's `bench` check on the RTL.
+Figures are sign-off's, from run `signoff-11`, the sign-off step of the
+release run `release-3` (`make signoff` without `--record` in a clean
+clone of commit 637511f, the frozen RTL and the final flow), unless the
+row names another run. Own checks and hand-off reports are from the same
+run (`make signoff`'s own checks, then `make handoff`). Bench figures are
+from sign-off's `bench` check on the RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.211 ns at slow in `func`; met in every mode at every corner | signoff-9 | met |
-| Hold | met at every corner | +0.071 ns worst (fast); met in every mode at every corner | signoff-9 | met |
-| Throughput | 1 event per core cycle (at least 0.9995) | 1.000 output words per core cycle | bench `test=saturate`, signoff-9 | met on RTL |
-| Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload`, signoff-9 | met on RTL; the final netlist passes the same run (gatesim) |
-| Latency | at most 12 core cycles | 10 cycles for every word | own latency check, rebuild-10 | met |
-| Logic cells | about 31,000 | 31,402 at `KERNEL_BINS` = 17; 30,892 in sign-off's count | synth-17, signoff-9 | met |
-| Die | square; 53% or the pad ring; locked goal 7,617,600 um2 | 2,760 um square = 7,617,600 um2, set by the pad ring; core 2.0 mm | signoff-9 (goals) | met |
+| Core clock | 115 MHz at slow, 5% OCV, 3% uncertainty | setup +0.211 ns at slow in `func`; met in every mode at every corner | signoff-11 | met |
+| Hold | met at every corner | +0.071 ns worst (fast); met in every mode at every corner | signoff-11 | met |
+| Throughput | 1 event per core cycle (at least 0.9995) | 1.000 output words per core cycle | bench `test=saturate`, signoff-11 | met on RTL |
+| Sustained rate | 100 Mevents/s | 100.0 Mevents/s | bench `test=workload`, signoff-11 | met on RTL; the final netlist passes the same run (gatesim) |
+| Latency | at most 12 core cycles | 10 cycles for every word | own latency check, release-3 | met |
+| Logic cells | about 31,000 | 31,402 at `KERNEL_BINS` = 17; 30,892 in sign-off's count | synth-17, signoff-11 | met |
+| Die | square; 53% or the pad ring; locked goal 7,617,600 um2 | 2,760 um square = 7,617,600 um2, set by the pad ring; core 2.0 mm | signoff-11 (goals) | met |
 | Pads | 95, by side and half | 95; sides and halves as specified | floorplan check | met |
-| Keep-out | 300 um, no cells or routing below TopMetal1 | 0 cells, 0 shapes below TopMetal1 | own layout check, rebuild-10 | met |
-| Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5; pads' port pins on TopMetal2 | own layout check, rebuild-10 | met by the own check; sign-off row 'tool:' |
-| Spare cells | every cell within 200 um | 168.3 um worst | own layout check, rebuild-10 | met |
-| Decap | at least 5% of cell area | 53,424 cells, 660,032 um2, 49.3% of the standard-cell area | own layout check, rebuild-10 | met |
-| Power | - | 121.9 mW at the workload, slow corner | signoff-9 | - |
-| IR drop | 1.6% at the workload's power, slow corner | VDD 0.778% (8.40 mV at 1.08 V), VSS 0.655% | signoff-9 | met |
-| Output bus fixed delay | at least 0.5 ns at fast, register to pad, every output data bit | 0.590 ns worst in `func`, 0.572 ns in `shift` (0.471 ns in `rebuild-10`'s layout) | trial bus-1, `handoff-bus` | met on the trial; release run pending |
-| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-9 | met |
-| Clock slew | 150 ps at typical | 136.8 ps worst | signoff-9 | met |
-| DRC, LVS | no error, no waiver | no marker; LVS 23 of 23 | signoff-9 | met |
-| Global routing | no overflow | none at the first and last route, none in the ECO passes | rebuild-10 | met |
-| GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, rebuild-10 | met |
+| Keep-out | 300 um, no cells or routing below TopMetal1 | 0 cells, 0 shapes below TopMetal1 | own layout check, release-3 | met |
+| Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5; pads' port pins on TopMetal2 | own layout check, release-3 | met by the own check; sign-off row 'tool:' |
+| Spare cells | every cell within 200 um | 168.3 um worst | own layout check, release-3 | met |
+| Decap | at least 5% of cell area | 53,424 cells, 660,032 um2, 49.3% of the standard-cell area | own layout check, release-3 | met |
+| Power | - | 121.9 mW at the workload, slow corner | signoff-11 | - |
+| IR drop | 1.6% at the workload's power, slow corner | VDD 0.778% (8.40 mV at 1.08 V), VSS 0.655% | signoff-11 | met |
+| Output bus fixed delay | at least 0.5 ns at fast, register to pad, every output data bit | 0.590 ns worst in `func`, 0.572 ns in `shift` (0.471 ns in `rebuild-10`'s layout, before stage 5_bus) | release-3, `make handoff` | met |
+| Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met in every mode at every corner | signoff-11 | met |
+| Clock slew | 150 ps at typical | 136.8 ps worst | signoff-11 | met |
+| DRC, LVS | no error, no waiver | no marker; LVS 23 of 23 | signoff-11 | met |
+| Global routing | no overflow | none at the first and last global route of the routing stage | release-3 | met |
+| GDS | one top cell, 1 nm unit, no name collisions | as required | own GDS check, release-3 | met |
 
 ## Status
 
-**The chip is not signed off.** Only SIGNOFF PASS is signed off. The last
-whole run, `rebuild-10`, gave SIGNOFF FAIL on one check, `rebuilt`,
-because the committed Liberty views were still the previous run's; the
-views are now its own (written in a fixed order since commit 473d756).
-Since commit 637511f the flow has a stage after routing that gives the
-output bus its fixed delay (review finding 9, below), and the committed
-Liberty models come from that stage's trial database. Routing's top
-layer, a 'tool:' row of `signoff/pending`, stays open. The release run
-on commit 637511f, `release-3`, is under way and has given no verdict.
-
-Sign-off run `signoff-10` judged the final database of trial `bus-1`
-(the output bus stage of commit 637511f, the finish, GDS and views on a
-copy of `release-1`'s last ECO database, which the flow repeats exactly)
-from a clone of 637511f: SIGNOFF OPEN, 30 checks passed, with routing's
-top layer, the 'tool:' row, as the only open item; `rebuilt` 5 of 5,
-`record` 19 of 19 against `runs/signoff.csv`, setup +0.211 ns at slow,
-hold +0.071 ns at fast, IR 0.778%, 121.9 mW, cell area 679,220 um2, and
-every own check passed (`runs/signoff-10.txt`). It is not the release
-verdict: the flow before the new stage ran in `release-1`'s clone of
-f0b74df, not in one clean clone of 637511f.
+**The chip is not signed off.** Only SIGNOFF PASS is signed off. The
+release run `release-3` (`make signoff` without `--record` in a clean
+clone of commit 637511f, tagged `v1.0`) gave **SIGNOFF OPEN**: 30 checks
+passed, and the one open item is routing's top layer, a 'tool:' row of
+`signoff/pending` (below). Its own checks and `make handoff` passed in
+full. See "Release 1.0" below.
 
 Run `rebuild-10` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone of commit c824ca3 (the frozen RTL, the fitted layer values, the
 fanout count and the global-routing fix d04010d) without a stop, from
 synthesis to the verdict and the own checks, in 246 minutes (sign-off
 `signoff-9`, excerpt in `runs/signoff-9.txt`, record in
-`runs/signoff.csv`). Sign-off passed 28 checks, among them setup
-(+0.211 ns at slow) and hold (+0.071 ns at fast) in every mode at every
-corner, electrical, clock slew, IR (0.778%), LVS, DRC with no marker,
-bench, coverage, mutants, gatesim and goals with `die_area_um2`. Global
-routing ended with no overflow, its estimate read -0.086 ns against
--0.032 ns at the first extraction, and the ECO's first pass met timing.
-Every own check passed. Its verdict was SIGNOFF FAIL on `rebuilt` alone:
-the committed Liberty models came from `rebuild-9`, and the new layout's
-timing differs from them by more than 1%. Commit 3725293 renews them (and
-the record) from `rebuild-10`, and sign-off's `rebuilt` check, run alone
-on that run's build, then passes 5 of 5. The release run, a whole
-`make signoff` without `--record` on one commit, which would show the
-verdict with the renewed views and compare the figures with the record,
-has not yet given a verdict (below).
+`runs/signoff.csv`). Its verdict was SIGNOFF FAIL on `rebuilt` alone:
+the committed Liberty models came from `rebuild-9`. Commit 3725293
+renewed them from `rebuild-10`, commit 473d756 wrote them in a fixed
+order, and commit 637511f added the output bus stage (review finding 9)
+and renewed them from that stage's trial database (`bus-1`, judged by
+`signoff-10`). The release run repeats that flow on one commit.
+
+## Release 1.0
+
+Commit 637511f, tag `v1.0`. Run `release-3`: `make signoff` without
+`--record` in a clean clone of that commit, with the build under
+`/var/cache`. The flow ran from synthesis to the final GDS without a stop
+(04:41 to 09:50 on 25 December); the session's end then stopped the
+sign-off step in its `drc` check, and `make signoff` ran that step again
+in full on the same build (12:01 to about 14:53, sign-off run
+`signoff-11`), followed by `make handoff` in the same clone.
+
+* Verdict: SIGNOFF OPEN, 30 checks passed; open: `routing`
+  (`top_layer`, the 75 signal ports' pins on their TopMetal2 bond pads,
+  the 'tool:' row); not applicable: frozen, levels, faults.
+  `rebuilt` 5 of 5 (the committed LEF, Liberty models and pad table equal
+  the rebuilt ones), `record` 19 of 19 against `runs/signoff.csv`,
+  `goals` 3 of 3 with `die_area_um2` 7,617,600 um2.
+* Setup +0.211 ns at slow (`func`), hold +0.071 ns at fast, met in every
+  mode at every corner; IR drop VDD 0.778%, VSS 0.655% at the workload's
+  121.9 mW (slow); DRC no marker; LVS 23 of 23.
+* Every own check passed (four-state reset, netlist MBIST and TAP,
+  latency, layout, GDS, IR, scan shift), and `make handoff` passed every
+  report: IR, decap (49.28%), spare-cell reach (168.3 um), each interface
+  at the pads at three corners, the output bus's fixed delay (0.590 ns or
+  more in `func`, 0.572 ns or more in `shift`) and the netlist
+  simulations without delays and with the SDF at slow and fast.
+* Its final database is byte for byte that of trial `bus-1`, and its
+  figures equal `signoff-10`'s.
+* Excerpts: `runs/signoff-11.txt`, `runs/handoff-release-3.txt`; record
+  in `runs/closure.rst`.
+
+Open items of the release: routing's top layer (the 'tool:' row), and
+the survivor mutant 18 (argued equivalent), both below.
 
 Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
 
@@ -118,7 +131,24 @@ Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
 * The flow's fanout count leaves antenna diodes out, as sign-off does.
 * Mutants: 29 of 30 and 20 of 20 caught (the withheld-pop mutant 94 is now
   caught by `scrub_worst`), coverage 99.86% of lines and 99.69% of
-  branches (sign-off `signoff-9`).
+  branches (sign-off `signoff-9`; the same in `signoff-11`).
+* Output bus fixed delay (review finding 9). The specification gives
+  every output data bit, scan outputs included, at least 0.5 ns of fixed
+  delay at the fast corner. `scripts/output_fixed_delay.tcl` times it at
+  the fast corner alone on extracted parasitics, without derating, from
+  each bit's register output to its pad's input; `make handoff` runs it
+  (`handoff-bus`) and fails while a bit is short. In the layout of
+  `rebuild-10` two bits fell short (`out_data[3]` 0.471 ns,
+  `out_data[30]` 0.498 ns), because the clock-tree stage sizes the delay
+  on placement estimates that overstate these nets by 0.1 to 0.13 ns at
+  fast. Commit 637511f adds stage 5_bus (`flow/output_delay.tcl`) after
+  the last touch-up round: it measures each bit on the extraction and puts
+  a delay cell after the register of each bit under 0.55 ns. In the
+  release run `release-3` it added six cells with no router marker and no
+  antenna net, left setup and hold as they were, and every bit has
+  0.590 ns or more in `func` and 0.572 ns or more in `shift`
+  (`runs/handoff-release-3.txt`; first shown on trial `bus-1`,
+  `runs/output_fixed_delay-bus-1.txt`).
 
 Open:
 
@@ -129,43 +159,15 @@ Open:
   every sign-off run, unchanged, and twice more on `release-1`'s final
   database (`signoff run --only routing`, the second time at 03:52 on
   25 December with `signoff` 1.6d: 5 of 6, the same 75 pins; routed
-  wirelength 3,328,900 um, as in `rebuild-10`).
-* Output bus fixed delay (review finding 9): fixed in the flow, not yet
-  in a release run. The specification gives every output data bit, scan
-  outputs included, at least 0.5 ns of fixed delay at the fast corner.
-  `scripts/output_fixed_delay.tcl` times it at the fast corner alone on
-  extracted parasitics, without derating, from each bit's register output
-  to its pad's input; `make handoff` runs it (`handoff-bus`) and fails
-  while a bit is short. In the layout of `rebuild-10` (final views of
-  `release-1`) two bits fell short, `out_data[3]` 0.471 ns and
-  `out_data[30]` 0.498 ns, with `out_data[31]` at 0.500 ns, because the
-  clock-tree stage sizes the delay on placement estimates that overstate
-  these nets by 0.1 to 0.13 ns at fast; sign-off's output hold at fast
-  was met by 0.547 ns all the same. Commit 637511f adds stage 5_bus
-  (`flow/output_delay.tcl`) after the last touch-up round: it measures
-  each bit on the extraction and puts a delay cell after the register of
-  each bit under 0.55 ns. On trial `bus-1` (the stage, the finish and
-  `make views` on a copy of `release-1`'s last ECO database, which the
-  flow repeats exactly) it added six cells with no router marker and no
-  antenna net, left setup +0.211 ns and hold +0.073 ns as they were, and
-  every bit then had 0.590 ns or more (`handoff-bus` PASS in `func` and
-  `shift`, `runs/output_fixed_delay-bus-1.txt`).
+  wirelength 3,328,900 um, as in `rebuild-10`), and again in the
+  release run's `signoff-11`.
 * Mutant 18 survives: the BIST collar's port B data register has no reset,
   and its reset value never reaches an output (argued equivalent).
-* The release run. Run `release-1` (clean clone of f0b74df) reached its
-  views, and sign-off's `rebuilt` check failed on the order of two
-  Liberty timing groups; commit 473d756 fixed the order, and `release-1`
-  was stopped. Run `release-2` (clean clone of 473d756) was stopped in
-  routing when the output bus stage joined the flow. Run `release-3`,
-  `make signoff` without `--record` in a clean clone of commit 637511f,
-  started at 04:41 on 25 December. On this session's machine the flow
-  takes about six hours and sign-off about three, more than a session:
-  the build is kept under `/var/cache`, and `make signoff` goes on from
-  the last stage's database in the same clone. Its final database
-  (09:50 on 25 December) is byte for byte trial `bus-1`'s, which
-  `signoff-10` judged; its own sign-off step has not yet run to a
-  verdict. Release 1.0 is not tagged, and `make handoff` has not run on a release database
-  (`runs/closure.rst`).
+* Routing's top layer stays open in the release (above), so the chip is
+  not signed off. The release runs before `release-3` were stopped:
+  `release-1` (clean clone of f0b74df) on the order of two Liberty timing
+  groups (fixed in 473d756), `release-2` (clean clone of 473d756) when the
+  output bus stage joined the flow (`runs/closure.rst`).
 
 ## Hand-off views
 
@@ -178,17 +180,14 @@ corner loaded), SPEF at the three corners, the SDC of `func`, `shift` and
 `mbist` as sign-off reads them, SDF at slow and fast, the pad table and
 the scan chains. The LEF, the Liberty models and the pad table are
 committed under `views/` (generated by `make views` from the final
-database of trial `bus-1`, the flow of commit 637511f on `release-1`'s
-last ECO database; the LEF and pad table are byte for byte those of
-`rebuild-10`), and sign-off's `rebuilt` check holds them equal to the
-ones that a run builds (5 of 5 on `bus-1`'s views). `make handoff` writes the IR, decap and
-spare-cell reports, the interface timing at the pads, the output bus's
-fixed delay and the netlist simulations into `build/handoff/`; on run
-`rebuild-10`'s database every report passed (excerpt in
-`runs/handoff-10.txt`); the fixed-delay report, added since, fails on
-that layout (two bits, above). On trial `bus-1`'s database, with
-sign-off run `signoff-10` for the IR report, every report passed, the
-fixed-delay report included (`runs/handoff-bus-1.txt`). `doc/integration.rst` is for bonding
+database of trial `bus-1`, which the release run `release-3` repeats
+byte for byte), and sign-off's `rebuilt` check holds them equal to the
+ones that a run builds (5 of 5 in `signoff-11`). `make handoff` writes
+the IR, decap and spare-cell reports, the interface timing at the pads,
+the output bus's fixed delay and the netlist simulations into
+`build/handoff/`; on the release run's database, with `signoff-11` for
+the IR report, every report passed (`runs/handoff-release-3.txt`).
+`doc/integration.rst` is for bonding
 and board layout.
 
 ## Layout of the repository
