@@ -229,10 +229,12 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`) passed in a fresh clone of commit 744dbfb
-with an empty `HOME` (23 minutes, beside a release run's flow and a
-sign-off run; 16 minutes alone on the faster machine of commit 0648adb);
-later commits change records and docs only.
+`make ci` (through `.ci/run`) passed in a fresh clone of commit 2723cf9
+with an empty `HOME` (28 minutes); later commits change docs only.
+
+`make -n signoff` does not only list: its recipe calls `$(MAKE)`, so
+make runs that line, and with it the whole sign-off step. `make -n
+back-gds` lists the flow's stages that are out of date.
 
 `build/` is a scratch folder. Long runs are kept outside the checkout by
 making it a link to a folder under `/var/cache`.
