@@ -1051,8 +1051,9 @@ other check passed (lock, design, size, structure, crossings, bench,
 equiv, antenna, placement, parasitics, electrical, slack, corners,
 coverage, grid, power, clocks, constrained, exceptions, sdc, macros, ir,
 gatesim, rtl, mutants, lvs). ``drc`` takes about three hours on this
-machine, so the session's end stops the step before its verdict, and
-the step runs again in full when ``make signoff`` goes on.
+machine and could not end before the session did, so the step was
+stopped at about 11:10 before its verdict, to run again in full when
+``make signoff`` goes on.
 
 The next session started ``make signoff`` again in the same clone at
 12:01 on 25 December. (A ``make -n signoff`` at 11:31, meant to list

@@ -271,7 +271,7 @@ number of iterations. A dash means the stage did not produce that figure.
      - ``closure.rst``, ``signoff-10.txt``, ``output_fixed_delay-bus-1.txt``
    * - release-3 / signoff-11 (release 1.0)
      - clean clone of 637511f, ``make signoff`` without ``--record``, then ``make handoff``
-     - flow 04:41 to 09:50 on 25 December; sign-off step run again in full 12:01 to 14:53 after the session's end stopped it in ``drc``; SIGNOFF OPEN, routing ``top_layer`` alone; ``rebuilt`` 5 of 5, ``record`` 19 of 19; every own check and hand-off report passed
+     - flow 04:41 to 09:50 on 25 December; sign-off step run again in full 12:01 to 14:53 after it was stopped in ``drc`` before the session's end; SIGNOFF OPEN, routing ``top_layer`` alone; ``rebuilt`` 5 of 5, ``record`` 19 of 19; every own check and hand-off report passed
      - +0.211 (sign-off)
      - 0
      - met in every mode (+0.071 at fast)

@@ -75,8 +75,9 @@ and renewed them from that stage's trial database (`bus-1`, judged by
 Commit 637511f, tag `v1.0`. Run `release-3`: `make signoff` without
 `--record` in a clean clone of that commit, with the build under
 `/var/cache`. The flow ran from synthesis to the final GDS without a stop
-(04:41 to 09:50 on 25 December); the session's end then stopped the
-sign-off step in its `drc` check, and `make signoff` ran that step again
+(04:41 to 09:50 on 25 December); the sign-off step was then stopped in
+its `drc` check, which could not end before the session did, and
+`make signoff` ran that step again
 in full on the same build (12:01 to about 14:53, sign-off run
 `signoff-11`), followed by `make handoff` in the same clone.
 
