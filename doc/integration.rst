@@ -193,9 +193,26 @@ Exit1-IR or Exit1-DR.
      - ``BYPASS``
      - 1 bit, captures 0
 
-The IDCODE is 0x2A7CE0F1. A board test that goes from Test-Logic-Reset
-through Run-Test/Idle to Shift-DR and shifts 32 bits reads it least
-significant bit first, starting with a 1.
+The IDCODE's version field (bits 31:28) gives the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - IDCODE
+     - Version
+   * - 1.0
+     - 0x2A7CE0F1
+     - 0x2
+   * - 1.1
+     - 0x3A7CE0F1
+     - 0x3
+
+The part number and manufacturer fields are the same in both. A board
+test that goes from Test-Logic-Reset through Run-Test/Idle to Shift-DR and
+shifts 32 bits reads the IDCODE least significant bit first, starting with
+a 1. Release 1.1 differs from 1.0 only in ``OVERFLOW_COUNT``, which stops
+at 0xFFFF rather than wrapping.
 
 MBIST
 -----

@@ -394,7 +394,7 @@ unused. The stage is where a write is applied and a read samples.
      - RO
      - 0
      - F9
-     - words lost at a full input FIFO, wraps
+     - words lost at a full input FIFO, stops at 0xFFFF (release 1.0 wraps)
    * - 0x100 + i
      - ``OWN_EDGE[i]``
      - 13:0
@@ -457,6 +457,12 @@ counted on ``ev_clk`` and crosses into the core as a Gray code, so a read
 shows the losses up to a few cycles before it; it is exact once the
 input has been quiet for 8 core cycles.
 
+From release 1.1, ``OVERFLOW_COUNT`` stops at 0xFFFF, as the histogram
+bins do, and only a reset clears it. Firmware that reads it seldom can
+then tell a long loss from none. Release 1.0 wraps to 0 after 0xFFFF, so
+a read there gives the losses modulo 65,536. The IDCODE's version field
+tells the two releases apart (see the integration guide, JTAG).
+
 Where requests meet
 -------------------
 
@@ -495,8 +501,9 @@ Where requests meet
    * - Histogram bin at 0xFFFF
      - Stays at 0xFFFF.
    * - Input FIFO full
-     - The word at the pins is lost and ``OVERFLOW_COUNT`` counts it. With
-       ``ev_clk`` at most as fast as ``clk_core`` the FIFO never fills.
+     - The word at the pins is lost and ``OVERFLOW_COUNT`` counts it, up to
+       0xFFFF from release 1.1. With ``ev_clk`` at most as fast as
+       ``clk_core`` the FIFO never fills.
    * - Output FIFO full
      - Cannot happen: 16 input entries plus 10 pipeline slots fit in its
        32 entries, and it drains at one word per ``ev_clk`` cycle.

@@ -195,6 +195,14 @@ the output FIFO drains at one word per ``ev_clk`` cycle, so it holds at most
 the 16 input entries and 10 pipeline slots behind a stopped ``ev_clk``:
 32 entries.
 
+Words that arrive at a full input FIFO are lost and counted in
+``OVERFLOW_COUNT``. The count lives in the ``ev_clk`` domain as a 16-bit
+Gray code, and each bit crosses into the core through its own
+synchroniser. From release 1.1 the count stops at 0xFFFF, whose Gray code
+is 0x8000, and only a reset clears it. Since the Gray value itself never
+wraps, the synchronised copy in the core never wraps either, and a read
+taken while the count stops gives 0xFFFF. Release 1.0 wraps to 0.
+
 Clocks and resets
 -----------------
 

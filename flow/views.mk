@@ -1,6 +1,6 @@
 # Hand-off views and reports of gregale, from the final database that
-# make signoff leaves in $(FLOW_BUILD). Neither target runs the flow: a
-# missing input fails.
+# make signoff leaves in $(VIEWS_BUILD) (by default the flow's folder).
+# Neither target runs the flow: a missing input fails.
 #   make views      VIEWS_DIR   (default build/views)
 #   make handoff    HANDOFF_DIR (default build/handoff), from the views and
 #                   from sign-off's folder SIGNOFF_DIR
@@ -11,6 +11,7 @@ FLOW_BUILD ?= $(VIEWS_ROOT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT FLOW_BUILD
+VIEWS_BUILD ?= $(FLOW_BUILD)
 OPENROAD ?= openroad
 STA ?= sta
 PYTHON ?= python3
@@ -30,21 +31,21 @@ HANDOFF_RUN ?= unnamed
 
 views:
 	@for file in 6_final.odb 6_final.v 6_final.gds scan_chains.txt; do \
-	  [ -f $(FLOW_BUILD)/$$file ] || { echo "FAIL views: $(FLOW_BUILD)/$$file does not exist"; exit 1; }; \
+	  [ -f $(VIEWS_BUILD)/$$file ] || { echo "FAIL views: $(VIEWS_BUILD)/$$file does not exist"; exit 1; }; \
 	done
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT)/logs
-	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_OUT)/gregale.gds
-	cp $(FLOW_BUILD)/6_final.v $(VIEWS_OUT)/gregale.v
-	cp $(FLOW_BUILD)/scan_chains.txt $(VIEWS_OUT)/gregale_scan_chains.txt
+	cp $(VIEWS_BUILD)/6_final.gds $(VIEWS_OUT)/gregale.gds
+	cp $(VIEWS_BUILD)/6_final.v $(VIEWS_OUT)/gregale.v
+	cp $(VIEWS_BUILD)/scan_chains.txt $(VIEWS_OUT)/gregale_scan_chains.txt
 
 	# Parasitics at slow and fast, then the rest from the database
-	cd $(VIEWS_ROOT) && EXTRACT_DB=$(FLOW_BUILD)/6_final.odb EXTRACT_SPEF=$(VIEWS_OUT)/gregale \
+	cd $(VIEWS_ROOT) && EXTRACT_DB=$(VIEWS_BUILD)/6_final.odb EXTRACT_SPEF=$(VIEWS_OUT)/gregale \
 	  $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -log $(VIEWS_OUT)/logs/extract.log -exit flow/extract.tcl > /dev/null \
 	  || { tail -5 $(VIEWS_OUT)/logs/extract.log; exit 1; }
 	mv $(VIEWS_OUT)/gregale_slow.spef $(VIEWS_OUT)/gregale_slow_1p08V_125C.spef
 	mv $(VIEWS_OUT)/gregale_fast.spef $(VIEWS_OUT)/gregale_fast_1p32V_m40C.spef
-	cd $(VIEWS_ROOT) && VIEWS_DIR=$(VIEWS_OUT) \
+	cd $(VIEWS_ROOT) && FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_OUT) \
 	  $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -log $(VIEWS_OUT)/logs/views.log -exit flow/views.tcl > /dev/null \
 	  || { tail -5 $(VIEWS_OUT)/logs/views.log; exit 1; }
 	cd $(VIEWS_ROOT) && VIEWS_DIR=$(VIEWS_OUT) \
@@ -94,10 +95,10 @@ handoff-ir:
 
 # Decap and spare cells, from the final database
 handoff-layout:
-	cd $(VIEWS_ROOT) && LAYOUT_DB=$(FLOW_BUILD)/6_final.odb \
+	cd $(VIEWS_ROOT) && LAYOUT_DB=$(VIEWS_BUILD)/6_final.odb \
 	  $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit scripts/layout_checks.tcl > $(HANDOFF_OUT)/logs/layout_checks.log 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(HANDOFF_OUT)/logs/layout_checks.log
-	cd $(VIEWS_ROOT) && LAYOUT_DB=$(FLOW_BUILD)/6_final.odb LAYOUT_CHECKS=$(HANDOFF_OUT)/logs/layout_checks.log \
+	cd $(VIEWS_ROOT) && LAYOUT_DB=$(VIEWS_BUILD)/6_final.odb LAYOUT_CHECKS=$(HANDOFF_OUT)/logs/layout_checks.log \
 	  REPORT_DIR=$(HANDOFF_OUT) RUN='$(HANDOFF_RUN)' \
 	  $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit scripts/layout_report.tcl > $(HANDOFF_OUT)/logs/layout_report.log 2>&1; \
 	  status=$$?; grep -E '^(layout-report|FAIL)' $(HANDOFF_OUT)/logs/layout_report.log; exit $$status
@@ -134,6 +135,8 @@ handoff-bus:
 	done; exit $$status
 
 # TAP and MBIST on the hand-off netlist, without delays and with the SDF
+# HANDOFF_TESTS and HANDOFF_WORK give another release's testbenches and a
+# work folder of its own for the run without delays.
 handoff-sim:
-	cd $(VIEWS_ROOT) && scripts/handoff_sim.sh $(VIEWS_OUT) $(HANDOFF_OUT) > $(HANDOFF_OUT)/netlist_sim_report.txt 2>&1; \
+	cd $(VIEWS_ROOT) && $(if $(HANDOFF_TESTS),GREGALE_TESTS=$(HANDOFF_TESTS) )$(if $(HANDOFF_WORK),CHECKS_DIR=$(HANDOFF_WORK) )scripts/handoff_sim.sh $(VIEWS_OUT) $(HANDOFF_OUT) > $(HANDOFF_OUT)/netlist_sim_report.txt 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF_OUT)/netlist_sim_report.txt; exit $$status

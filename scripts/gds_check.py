@@ -86,8 +86,11 @@ def main():
     except ImportError:
         fail("the klayout module is missing; run with $PYTHON_EXE")
 
+    # Taken from the flow's folder, the GDS is 6_final.gds for every release,
+    # so the verdict then names the folder too.
     flow_build = Path(os.environ.get("FLOW_BUILD", ROOT / "build/flow"))
     gds = Path(sys.argv[1]) if len(sys.argv) > 1 else flow_build / "6_final.gds"
+    ran_on = "" if len(sys.argv) > 1 else f" [{str(gds).removeprefix(f'{ROOT}/')}]"
     if not gds.is_file():
         fail(f"{gds} does not exist")
     kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
@@ -151,9 +154,9 @@ def main():
     print("library cells in the GDS: " + ", ".join(f"{len(used[name])} {name}" for name in cells))
 
     if all(results):
-        print(f"PASS gds: {gds.name} has one top cell {TOP}, a 1 nm unit and no name defined twice")
+        print(f"PASS gds: {gds.name} has one top cell {TOP}, a 1 nm unit and no name defined twice{ran_on}")
     else:
-        print(f"FAIL gds: {results.count(False)} of {len(results)} checks on {gds.name}")
+        print(f"FAIL gds: {results.count(False)} of {len(results)} checks on {gds.name}{ran_on}")
         sys.exit(1)
 
 

@@ -2,6 +2,8 @@
 # MBIST and TAP simulations of the hand-off netlist in Icarus, without
 # delays and with the SDF at slow and fast
 # Usage: scripts/handoff_sim.sh VIEWS_DIR OUT_DIR
+# GREGALE_TESTS and CHECKS_DIR as in scripts/kit_models.sh, the latter for the
+# run without delays
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 source "$root/scripts/kit_models.sh"
@@ -16,7 +18,11 @@ views=$(cd "$1" 2> /dev/null && pwd) || fail "views folder $1 does not exist"
 out=$2
 netlist=$views/gregale.v
 corners="slow_1p08V_125C fast_1p32V_m40C"
+tests=$(tests_dir "$root")
 [ -f "$netlist" ] || fail "netlist $netlist does not exist"
+for bench in mbist_tap_tb mbist_reset_tb; do
+  [ -f "$tests/$bench.sv" ] || fail "testbench $tests/$bench.sv does not exist"
+done
 for corner in $corners; do
   [ -f "$views/gregale_$corner.sdf" ] || fail "SDF $views/gregale_$corner.sdf does not exist"
 done
@@ -63,7 +69,7 @@ timed_models() {
 "$root/scripts/netlist_sim.sh" "$netlist" > "$out/logs/zero_delay_tap.log" 2>&1
 zero_status=$?
 cat "$out/logs/zero_delay_tap.log"
-sim_work=$root/build/checks/netlist_sim/$(basename "$netlist" .v)
+sim_work=$(checks_dir "$root")/netlist_sim/$(basename "$netlist" .v)
 for run in clean fault; do
   [ -f "$sim_work/$run.log" ] && cp "$sim_work/$run.log" "$out/logs/zero_delay_tap_$run.log"
 done
@@ -91,7 +97,7 @@ compile() {
     || { grep -v "sorry: constant selects" "$work/$name.compile.log" | head -20; fail "compilation of $name failed, see $work/$name.compile.log"; }
 }
 
-compile reset_zero -DFUNCTIONAL -s mbist_reset_tb "$root/tests/mbist_reset_tb.sv" "$netlist" $models
+compile reset_zero -DFUNCTIONAL -s mbist_reset_tb "$tests/mbist_reset_tb.sv" "$netlist" $models
 runs="reset_zero"
 for corner in $corners; do
   python3 "$root/scripts/icarus_sdf.py" "$netlist" "$views/gregale_$corner.sdf" "$work/$corner" || fail "cannot rename for $corner"
@@ -101,11 +107,11 @@ for corner in $corners; do
   done
   timed_sources="-gspecify -ginterconnect -s sdf_annotation $work/$corner/gregale.v"
   compile "tap_$corner" -s mbist_tap_tb $timed_sources "$work/$corner/annotate_mbist_tap_tb.v" \
-    "$root/tests/mbist_tap_tb.sv" $timed
+    "$tests/mbist_tap_tb.sv" $timed
   compile "fault_$corner" -s mbist_tap_tb $timed_sources "$work/$corner/annotate_mbist_tap_tb.v" \
-    "$root/tests/mbist_tap_tb.sv" $timed_fault
+    "$tests/mbist_tap_tb.sv" $timed_fault
   compile "reset_$corner" -s mbist_reset_tb $timed_sources "$work/$corner/annotate_mbist_reset_tb.v" \
-    "$root/tests/mbist_reset_tb.sv" $timed
+    "$tests/mbist_reset_tb.sv" $timed
   runs="$runs tap_$corner fault_$corner reset_$corner"
 done
 
@@ -172,4 +178,4 @@ rm -f "$work"/*.vvp
 if [ $zero_status -ne 0 ] || [ $result -ne 0 ]; then
   fail "a TAP, MBIST or reset run failed (logs in $out/logs)"
 fi
-echo "PASS handoff-sim: IDCODE, BYPASS, MBIST, the planted fault in macro $fault_bank and rst_n in a run, without delays and with the SDF at ${corners// / and }"
+echo "PASS handoff-sim: IDCODE, BYPASS, MBIST, the planted fault in macro $fault_bank and rst_n in a run, without delays and with the SDF at ${corners// / and } [$(shown_path "$root" "$views"), $(shown_path "$root" "$tests")]"

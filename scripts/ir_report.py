@@ -20,9 +20,12 @@ LIMIT_AT_SCALED_PCT = 2.0
 POWER_SCALE = 1.25
 LIMIT_PCT = LIMIT_AT_SCALED_PCT / POWER_SCALE
 
+# Each verdict ends with the report that it read.
+ran_on = ""
+
 
 def fail(text):
-    print(f"FAIL ir: {text}")
+    print(f"FAIL ir: {text}" + (f" [{ran_on}]" if ran_on else ""))
     sys.exit(1)
 
 
@@ -35,7 +38,9 @@ def slow_corners():
 
 
 def main():
+    global ran_on
     path = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build/signoff/gregale/report.json"
+    ran_on = str(path).removeprefix(f"{ROOT}/")
     if not path.is_file():
         fail(f"{path} does not exist")
     try:
@@ -70,7 +75,7 @@ def main():
         fail(f"the drop was taken at {corner}, not at the slow corner ({', '.join(sorted(slow)) or 'none in the limits'})")
     if figure > LIMIT_PCT:
         fail(f"{figure:.3f}% is above {LIMIT_PCT:.1f}% ({LIMIT_AT_SCALED_PCT:.0f}% at {POWER_SCALE} times the power)")
-    print(f"PASS ir: {figure:.3f}% at {corner}, within {LIMIT_PCT:.1f}% ({LIMIT_AT_SCALED_PCT:.0f}% at {POWER_SCALE} times the power)")
+    print(f"PASS ir: {figure:.3f}% at {corner}, within {LIMIT_PCT:.1f}% ({LIMIT_AT_SCALED_PCT:.0f}% at {POWER_SCALE} times the power) [{ran_on}]")
 
 
 if __name__ == "__main__":

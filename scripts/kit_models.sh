@@ -34,8 +34,44 @@ kit_models() {
   echo "$ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 }
 
-# RTL files of the chip, in design.json's order
+# Design file, testbench folder and work folder
+# GREGALE_DESIGN (default design.json), GREGALE_TESTS (default tests) and
+# CHECKS_DIR (default build/checks) select another design or release. A
+# relative path is taken from the project root, as the design file's own
+# entries are.
+project_path() {
+  local root=$1
+  local path=$2
+  case $path in
+    /*) echo "$path" ;;
+    *) echo "$root/$path" ;;
+  esac
+}
+
+design_file() {
+  project_path "$1" "${GREGALE_DESIGN:-design.json}"
+}
+
+tests_dir() {
+  project_path "$1" "${GREGALE_TESTS:-tests}"
+}
+
+checks_dir() {
+  project_path "$1" "${CHECKS_DIR:-build/checks}"
+}
+
+# A path as a log names it, from the project root where it lies below it
+shown_path() {
+  local root=$1
+  local path=$2
+  echo "${path#"$root"/}"
+}
+
+# RTL files of the chip, in the design file's order
 design_files() {
   local root=$1
-  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root"
+  local design
+  design=$(design_file "$root")
+  [ -f "$design" ] || { echo "design file $design does not exist" >&2; return 1; }
+  python3 -c 'import json, os, sys; print("\n".join(os.path.join(sys.argv[1], f) for f in json.load(open(sys.argv[2]))["files"]))' "$root" "$design"
 }

@@ -4,6 +4,9 @@
 Runs tests/latency_tb.sv on the RTL in Icarus and reads its trace, or reads
 the trace given with --trace. A word's latency counts the cycle of its pop
 and the cycle of its write, so the ten stages F0 to F9 give 10.
+
+GREGALE_DESIGN, GREGALE_TESTS and CHECKS_DIR select another design file,
+testbench folder and work folder, as in scripts/kit_models.sh.
 """
 
 import argparse
@@ -17,24 +20,43 @@ from pathlib import Path
 LIMIT = 12
 ROOT = Path(__file__).resolve().parent.parent
 
+# Each verdict ends with what the run read, once known.
+ran_on = ""
+
 
 def fail(text):
-    print(f"FAIL latency: {text}")
+    print(f"FAIL latency: {text}" + (f" [{ran_on}]" if ran_on else ""))
     sys.exit(1)
 
 
-def simulate(work):
+def setting(name, default):
+    """A path from the environment, taken from the project root when relative."""
+    return ROOT / (os.environ.get(name) or default)
+
+
+def shown(path):
+    """A path as a log names it, from the project root where it lies below it."""
+    text = str(path)
+    return text[len(str(ROOT)) + 1:] if text.startswith(f"{ROOT}/") else text
+
+
+def simulate(design_path, bench, checks):
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             fail(f"{tool} not found")
+    if not design_path.is_file():
+        fail(f"design file {design_path} does not exist")
+    if not bench.is_file():
+        fail(f"testbench {bench} does not exist")
+    work = checks / "latency"
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
-    models = subprocess.run(["bash", "-c", f'source "{ROOT}/scripts/kit_models.sh" && kit_models "{ROOT}/build/checks/models"'],
+    design = json.loads(design_path.read_text())
+    models = subprocess.run(["bash", "-c", f'source "{ROOT}/scripts/kit_models.sh" && kit_models "{checks}/models"'],
                             capture_output=True, text=True)
     if models.returncode != 0:
         fail(f"kit models are missing: {models.stderr.strip()}")
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "latency_tb", "-o", str(work / "sim.vvp"),
-               str(ROOT / "tests/latency_tb.sv")] + [str(ROOT / name) for name in design["files"]] + models.stdout.split()
+               str(bench)] + [str(ROOT / name) for name in design["files"]] + models.stdout.split()
     built = subprocess.run(command, capture_output=True, text=True)
     (work / "compile.log").write_text(built.stdout + built.stderr)
     if built.returncode != 0:
@@ -65,16 +87,21 @@ def produced(popped, written):
 
 
 def main():
+    global ran_on
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--trace", type=Path, help="judge this trace instead of simulating")
     arguments = parser.parse_args()
 
     if arguments.trace:
+        ran_on = shown(arguments.trace)
         if not arguments.trace.is_file():
             fail(f"trace {arguments.trace} does not exist")
         trace = arguments.trace
     else:
-        trace = simulate(ROOT / "build/checks/latency")
+        design = setting("GREGALE_DESIGN", "design.json")
+        bench = setting("GREGALE_TESTS", "tests") / "latency_tb.sv"
+        ran_on = f"{shown(design)}, {shown(bench)}"
+        trace = simulate(design, bench, setting("CHECKS_DIR", "build/checks"))
 
     # Match writes to pops
     # Words leave in order, so each write belongs to the oldest pending pop
@@ -120,7 +147,7 @@ def main():
     if worst[0] > LIMIT:
         late = sum(1 for latency, _, _ in latencies if latency > LIMIT)
         fail(f"{late} words take more than {LIMIT} cycles, the worst {worst[0]}")
-    print(f"PASS latency: every word within {LIMIT} core cycles, the worst {worst[0]}")
+    print(f"PASS latency: every word within {LIMIT} core cycles, the worst {worst[0]} [{ran_on}]")
 
 
 if __name__ == "__main__":

@@ -2,12 +2,16 @@
 # TAP and MBIST simulations of a gregale netlist in Icarus: a clean run, and
 # a run with one stuck bit planted in one macro's model
 # Usage: scripts/netlist_sim.sh [NETLIST | rtl]
+# GREGALE_DESIGN, GREGALE_TESTS and CHECKS_DIR as in scripts/kit_models.sh
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 source "$root/scripts/kit_models.sh"
 
+# Each verdict ends with the sources and bench of the run, once known.
+ran_on=""
+
 fail() {
-  echo "FAIL netlist-sim: $*"
+  echo "FAIL netlist-sim: $*${ran_on:+ [$ran_on]}"
   exit 1
 }
 
@@ -22,20 +26,25 @@ if [ -z "$netlist" ]; then
   netlist=$flow_build/6_final.v
   [ -f "$netlist" ] || netlist=$flow_build/1_synth.v
 fi
+bench=$(tests_dir "$root")/mbist_tap_tb.sv
+checks=$(checks_dir "$root")
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"
 
 if [ "$netlist" = rtl ]; then
   name=rtl
-  sources=$(design_files "$root") || fail "cannot read design.json"
+  ran_on="$(shown_path "$root" "$(design_file "$root")"), $(shown_path "$root" "$bench")"
+  sources=$(design_files "$root") || fail "cannot read the design file"
 else
   [ -f "$netlist" ] || fail "netlist $netlist does not exist"
   name=$(basename "$netlist" .v)
   sources=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+  ran_on="$(shown_path "$root" "$sources"), $(shown_path "$root" "$bench")"
 fi
-work=$root/build/checks/netlist_sim/$name
+[ -f "$bench" ] || fail "testbench $bench does not exist"
+work=$checks/netlist_sim/$name
 mkdir -p "$work"
-models=$(kit_models "$root/build/checks/models") || fail "kit models are missing"
+models=$(kit_models "$checks/models") || fail "kit models are missing"
 core_model=$(echo "$models" | grep core_behavioral)
 
 # Faulty copy of the macro's core model
@@ -71,10 +80,10 @@ fault_models=$(echo "$models" | sed "s|$core_model|$faulty|")
 
 # Build both, then run them side by side
 iverilog -g2012 -DFUNCTIONAL -s mbist_tap_tb -o "$work/clean.vvp" \
-  "$root/tests/mbist_tap_tb.sv" $sources $models > "$work/compile_clean.log" 2>&1 \
+  "$bench" $sources $models > "$work/compile_clean.log" 2>&1 \
   || { grep -v "sorry: constant selects" "$work/compile_clean.log" | head -20; fail "compilation failed, see $work/compile_clean.log"; }
 iverilog -g2012 -DFUNCTIONAL -s mbist_tap_tb -o "$work/fault.vvp" \
-  "$root/tests/mbist_tap_tb.sv" $sources $fault_models > "$work/compile_fault.log" 2>&1 \
+  "$bench" $sources $fault_models > "$work/compile_fault.log" 2>&1 \
   || { grep -v "sorry: constant selects" "$work/compile_fault.log" | head -20; fail "compilation failed, see $work/compile_fault.log"; }
 
 timeout 900 vvp -n "$work/clean.vvp" > "$work/clean.log" 2>&1 &
@@ -99,4 +108,4 @@ done
 if [ $result -ne 0 ]; then
   fail "TAP or MBIST check failed on $name (logs in $work)"
 fi
-echo "PASS netlist-sim: IDCODE, BYPASS and MBIST pass on $name, and MBIST reports macro $fault_bank with its planted fault"
+echo "PASS netlist-sim: IDCODE, BYPASS and MBIST pass on $name, and MBIST reports macro $fault_bank with its planted fault [$ran_on]"

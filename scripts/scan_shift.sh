@@ -3,27 +3,35 @@
 # Usage: scripts/scan_shift.sh [NETLIST [CHAIN_LIST]]
 # The chain list gives, for each chain, a line "chain N SCAN_IN SCAN_OUT
 # LENGTH" followed by its LENGTH flops from scan-in to scan-out, one a line.
+# GREGALE_TESTS and CHECKS_DIR as in scripts/kit_models.sh
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 source "$root/scripts/kit_models.sh"
 
+# Each verdict ends with the netlist, chain list and bench of the run.
+ran_on=""
+
 fail() {
-  echo "FAIL scan-shift: $*"
+  echo "FAIL scan-shift: $*${ran_on:+ [$ran_on]}"
   exit 1
 }
 
 flow_build=${FLOW_BUILD:-$root/build/flow}
 netlist=${1:-$flow_build/6_final.v}
 chain_list=${2:-$flow_build/scan_chains.txt}
+bench=$(tests_dir "$root")/scan_shift_tb.sv
+checks=$(checks_dir "$root")
+ran_on="$(shown_path "$root" "$netlist"), $(shown_path "$root" "$chain_list"), $(shown_path "$root" "$bench")"
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"
 [ -f "$netlist" ] || fail "netlist $netlist does not exist"
 [ -f "$chain_list" ] || fail "chain list $chain_list does not exist"
+[ -f "$bench" ] || fail "testbench $bench does not exist"
 
 name=$(basename "$netlist" .v)
-work=$root/build/checks/scan_shift/$name
+work=$checks/scan_shift/$name
 mkdir -p "$work"
-models=$(kit_models "$root/build/checks/models") || fail "kit models are missing"
+models=$(kit_models "$checks/models") || fail "kit models are missing"
 
 # Chain list against the netlist
 # Each chain must run from its own ev_data bit to the same out_data bit,
@@ -92,7 +100,7 @@ list_status=$?
 
 # Shift
 iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$work/sim.vvp" \
-  "$root/tests/scan_shift_tb.sv" "$netlist" $models > "$work/compile.log" 2>&1 \
+  "$bench" "$netlist" $models > "$work/compile.log" 2>&1 \
   || { head -20 "$work/compile.log"; fail "compilation failed, see $work/compile.log"; }
 timeout 900 vvp -n "$work/sim.vvp" "+chains=$work/chains.hex" > "$work/sim.log" 2>&1
 status=$?
@@ -104,4 +112,4 @@ fi
 if [ $list_status -ne 0 ]; then
   fail "the chain list does not agree with $name"
 fi
-echo "PASS scan-shift: every chain of $name shifts as listed"
+echo "PASS scan-shift: every chain of $name shifts as listed [$ran_on]"

@@ -3,6 +3,7 @@
 Run with: make -f scripts/checks.mk own-check-faults
 """
 
+import json
 import os
 import subprocess
 import sys
@@ -36,6 +37,40 @@ def test_netlist_sim_missing_netlist():
     status, output = run(["scripts/netlist_sim.sh", str(CASES / "no_such_netlist.v")])
     assert status != 0
     assert "FAIL netlist-sim:" in output
+
+
+# Another release's files, through GREGALE_TESTS and GREGALE_DESIGN
+# Each run gives release 1.0's RTL and bench with one IDCODE changed on one
+# side, so that only a script that reads the copy can fail on it.
+def changed_idcode(source, target):
+    text = source.read_text()
+    assert text.count("32'h2A7C_E0F1;") == 1
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text.replace("32'h2A7C_E0F1;", "32'h3A7C_E0F1;"))
+
+
+def test_netlist_sim_other_tests_folder(tmp_path):
+    changed_idcode(ROOT / "tests/mbist_tap_tb.sv", tmp_path / "tests/mbist_tap_tb.sv")
+    status, output = run(["scripts/netlist_sim.sh", "rtl"],
+                         GREGALE_TESTS=str(tmp_path / "tests"), CHECKS_DIR=str(tmp_path / "checks"))
+    assert status != 0
+    assert "FAIL idcode: read 2a7ce0f1, expected 3a7ce0f1" in output
+    assert "FAIL netlist-sim: TAP or MBIST check failed on rtl" in output
+    assert f"[design.json, {tmp_path}/tests/mbist_tap_tb.sv]" in output
+
+
+def test_netlist_sim_other_design_file(tmp_path):
+    design = json.loads((ROOT / "design.json").read_text())
+    package = "rtl/gregale_pkg.sv"
+    assert package in design["files"]
+    changed_idcode(ROOT / package, tmp_path / package)
+    design["files"] = [str(tmp_path / name) if name == package else name for name in design["files"]]
+    (tmp_path / "design.json").write_text(json.dumps(design))
+    status, output = run(["scripts/netlist_sim.sh", "rtl"],
+                         GREGALE_DESIGN=str(tmp_path / "design.json"), CHECKS_DIR=str(tmp_path / "checks"))
+    assert status != 0
+    assert "FAIL idcode: read 3a7ce0f1, expected 2a7ce0f1" in output
+    assert f"[{tmp_path}/design.json, tests/mbist_tap_tb.sv]" in output
 
 
 def test_latency_late_words():
