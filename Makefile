@@ -31,20 +31,27 @@ $(error RELEASE is 1.0 or 1.1)
 endif
 include flow/views.mk
 
-.PHONY: all ci test cases model-test model signoff early check-floorplan clean
+.PHONY: all ci test test-eco1 cases model-test model-test-eco1 model signoff early check-floorplan clean
 
 all: flow-place
 
 # CI
 # The checks that run on every landing, in the order of their cost.
-ci: model-test own-check-faults test flow-place early check-floorplan
+ci: model-test model-test-eco1 own-check-faults test test-eco1 flow-place early check-floorplan
 
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
+# Release 1.1's patched bench and RTL
+test-eco1: $(ECO1_SRC)/applied
+	$(SIGNOFF) run signoff/gregale_eco1.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-eco1-function
+
 # Reference model and the bench's vectors
 model-test:
 	$(PYTHON) -m pytest -q model
+
+model-test-eco1: $(ECO1_SRC)/applied
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -419,7 +419,7 @@ Run figures
 
 Every figure below comes from the release run ``release-3``
 (``make signoff`` without ``--record`` in a clean clone of commit
-637511f, tag ``v1.0``), its sign-off run ``signoff-11`` and ``make
+637511f), its sign-off run ``signoff-11`` and ``make
 handoff`` on its database (``runs/signoff-11.txt``,
 ``runs/handoff-release-3.txt``).
 

@@ -33,6 +33,12 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_COPIED) $(ECO1_DIR)/../eco1.mk
 
 eco1-src: $(ECO1_SRC)/applied
 
+# Sum of the patched RTL, rewritten only when the RTL's content changes, so
+# that a change to the bench alone does not synthesise the ECO again
+$(ECO1_BUILD)/rtl.sum: $(ECO1_SRC)/applied
+	cd $(ECO1_SRC) && sha256sum rtl/*.sv > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Reference netlist
 # The patched RTL goes through the same synthesis as release 1.0's, in a
 # work folder of its own. Equivalence compares the ECO's final netlist with
@@ -45,7 +51,7 @@ $(ECO1_FLOW)/synth.sdc: $(FLOW_SDC)
 	mkdir -p $(ECO1_FLOW)
 	echo "source $(ECO1_ROOT)/constraints/func.sdc" > $@
 
-$(ECO1_FLOW)/1_synth.v: $(ECO1_SRC)/applied $(FLOW_DIR)/config.mk $(ECO1_FLOW)/synth.sdc
+$(ECO1_FLOW)/1_synth.v: $(ECO1_BUILD)/rtl.sum $(FLOW_DIR)/config.mk $(ECO1_FLOW)/synth.sdc
 	mkdir -p $(ECO1_FLOW)/logs
 	$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO1_ORFS) \

@@ -1107,7 +1107,7 @@ ports in ``func``, 0.572 ns or more on the 8 scan outputs in ``shift``)
 and the TAP, MBIST, planted-fault and reset simulations without delays
 and with the SDF at slow and fast. Excerpt: ``handoff-release-3.txt``.
 
-Commit 637511f is tagged ``v1.0``. The release is not signed off: its one
+Commit 637511f is release 1.0. The release is not signed off: its one
 open item is routing's top layer, the 'tool:' row.
 
 Routing's top layer, tried again

@@ -53,7 +53,7 @@ from sign-off's `bench` check on the RTL.
 
 **The chip is not signed off.** Only SIGNOFF PASS is signed off. The
 release run `release-3` (`make signoff` without `--record` in a clean
-clone of commit 637511f, tagged `v1.0`) gave **SIGNOFF OPEN**: 30 checks
+clone of commit 637511f) gave **SIGNOFF OPEN**: 30 checks
 passed, and the one open item is routing's top layer, a 'tool:' row of
 `signoff/pending` (below). Its own checks and `make handoff` passed in
 full. See "Release 1.0" below.
@@ -72,7 +72,7 @@ and renewed them from that stage's trial database (`bus-1`, judged by
 
 ## Release 1.0
 
-Commit 637511f, tag `v1.0`. Run `release-3`: `make signoff` without
+Commit 637511f. Run `release-3`: `make signoff` without
 `--record` in a clean clone of that commit, with the build under
 `/var/cache`. The flow ran from synthesis to the final GDS without a stop
 (04:41 to 09:50 on 25 December); the sign-off step was then stopped in
