@@ -3,7 +3,8 @@ Design review
 
 The design review of the plan was made before design work, against the
 requirements alone, and reported findings 1 to 13; five more cases (S1 to
-S5) were raised against the plan later. The table gives each failing
+S5) were raised against the plan later, and E1 to E3 against release
+1.1's change. The table gives each failing
 case, its severity, the fix now in the design, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``); the
 bench and its vectors are described in ``tb/`` and ``tests/cases/``.
@@ -212,6 +213,45 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        starts only a request raised after that answer.
      - Murphi handshake model; bench ``test=mbist`` (``rst_n`` during a
        run)
+   * - E1
+     - Release 1.1's ``OVERFLOW_COUNT`` saturation made after the crossing,
+       on the core's binary copy, would still let the ``ev_clk`` count
+       wrap, so the core's copy would fall from 0xFFFF to 0 and a read
+       during the wrap could take a torn Gray value.
+     - serious
+     - The count stops in the ``ev_clk`` domain: Gray 0x8000 (0xFFFF)
+       takes no further step, so no synchroniser input changes once it
+       is reached, and the last step into it changes one bit, as every
+       step does. The ECO holds the top Gray bit at one, which equals the
+       RTL for every state (proved by sign-off ``equiv``).
+     - Bench ``test=overflow_stop`` on the patched RTL and, through
+       ``gatesim``, on the ECO's netlist (count held at 0xFFFF past
+       65,536 losses, cleared by ``rst_n``); sign-off ``equiv`` and
+       ``crossings`` on the ECO's netlist
+   * - E2
+     - Release 1.1's IDCODE bit 28 (version 0x3) loaded in Capture-DR
+       under another instruction, or in Shift-DR, corrupts
+       ``MBIST_STATUS``, ``BYPASS`` or the shifted data.
+     - serious
+     - The bit ORs in Capture-DR's IDCODE term alone, the same net that
+       loads bit 29. The ECO finds that net in bit 29's input cone as the
+       one that the TAP's state and instruction registers alone drive.
+     - Bench ``test=tap`` (IDCODE, ``BYPASS`` and ``MBIST_STATUS`` after
+       each reset); own netlist simulation on the ECO's netlist and
+       ``make handoff``'s with the SDF at slow and fast; sign-off
+       ``equiv``
+   * - E3
+     - A metal-only change that moves, adds or resizes a cell, or touches
+       a base layer, needs new base masks; a spare rewired too far away
+       misses timing.
+     - serious
+     - Only spare gates placed with release 1.0 are rewired (a NOR2 and
+       an inverter from one group per change, within 110 um of the
+       pins), and only the touched nets are routed again.
+     - Sign-off ``frozen`` (base layers, placement, clock tree, ports,
+       pins, outline and the two top metals against release 1.0's
+       database) and its goals on cells added, removed, resized and
+       moved; ``drc``, ``lvs`` and ``slack`` on the ECO
 
 The review also found no fault in the bank and address mapping, the
 six-bank window, forwarding for events one, two and three slots apart,
