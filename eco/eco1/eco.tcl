@@ -18,13 +18,14 @@
 #
 # Environment: ECO_BASE (release 1.0's 6_final.odb), FLOW_BUILD (the ECO's
 # folder), ECO_SOURCES (the patched copy, for the new IDCODE),
-# ECO_REFERENCE (the resynthesised patched netlist).
+# ECO_REFERENCE (the resynthesised patched netlist), and ECO_SPARE_REACH
+# (um, default 400) for the farthest spare group that may serve.
 
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 
 set base_database $::env(ECO_BASE)
 set reference_netlist $::env(ECO_REFERENCE)
-set spare_reach 400.0
+set spare_reach [expr { [info exists ::env(ECO_SPARE_REACH)] ? $::env(ECO_SPARE_REACH) : 400.0 }]
 puts "ECO 1 from $base_database into $build_dir"
 
 read_db $base_database
@@ -237,6 +238,8 @@ proc free_spare { group master_name } {
 proc pick_group { pins } {
   set best ""
   set best_distance 0
+  set within 0
+  set missing {}
   dict for {group inst} $::spare_ties {
     lassign [$inst getLocation] x y
     set distance 0.0
@@ -244,7 +247,13 @@ proc pick_group { pins } {
       lassign [location $pin] pin_x pin_y
       set distance [expr { max($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)) }]
     }
-    if { $distance > $::spare_reach || [free_spare $group sg13g2_nor2_1] eq "" || [free_spare $group sg13g2_inv_1] eq "" } {
+    if { $distance > $::spare_reach } {
+      continue
+    }
+    incr within
+    set lacking [lmap master {sg13g2_nor2_1 sg13g2_inv_1} { expr { [free_spare $group $master] eq "" ? $master : [continue] } }]
+    if { $lacking ne {} } {
+      lappend missing "group $group lacks a free [join $lacking { and }]"
       continue
     }
     if { $best eq "" || $distance < $best_distance } {
@@ -253,7 +262,8 @@ proc pick_group { pins } {
     }
   }
   if { $best eq "" } {
-    error "no spare group within $::spare_reach um of [lmap pin $pins { [[$pin getInst] getName] }] has a free sg13g2_nor2_1 and sg13g2_inv_1"
+    error "no spare group within $::spare_reach um of [lmap pin $pins { plain_name [[$pin getInst] getName] }] has a free\
+      sg13g2_nor2_1 and sg13g2_inv_1: $within groups within reach[expr { $missing eq {} ? {} : ", [join $missing {, }]" }]"
   }
   return [list $best $best_distance]
 }
