@@ -70,10 +70,11 @@ $(ECO1_FLOW)/6_final.odb: $(FLOW_BUILD)/6_final.odb $(ECO1_FLOW)/1_synth.v $(ECO
 	  ECO_REFERENCE=$(ECO1_FLOW)/1_synth.v \
 	  $(OPENROAD) -no_init -threads $(BACKEND_THREADS) -log $(ECO1_FLOW)/logs/6_eco1.log -exit $(ECO1_DIR)/eco.tcl
 
-# Scan chains are release 1.0's: no scan pin is rewired.
-$(ECO1_FLOW)/scan_chains.txt: $(FLOW_BUILD)/scan_chains.txt
+# Scan chains are release 1.0's: no scan pin is rewired. The scan stage
+# writes the list beside its database, with no rule of its own.
+$(ECO1_FLOW)/scan_chains.txt: $(FLOW_BUILD)/6_final.odb
 	mkdir -p $(ECO1_FLOW)
-	cp $< $@
+	cp $(FLOW_BUILD)/scan_chains.txt $@
 
 # GDS, as for release 1.0: cells merged, seal ring, then fill, which follows
 # the ECO's metal
