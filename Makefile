@@ -29,6 +29,8 @@ HANDOFF_WORK = build/checks/eco1
 else
 $(error RELEASE is 1.0 or 1.1)
 endif
+# Exported, since make handoff runs each report in a make of views.mk alone
+export VIEWS_BUILD VIEWS_DIR HANDOFF_DIR SIGNOFF_DIR HANDOFF_TESTS HANDOFF_WORK
 include flow/views.mk
 
 .PHONY: all ci test test-eco1 cases model-test model-test-eco1 model signoff early check-floorplan clean

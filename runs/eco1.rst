@@ -92,3 +92,62 @@ Sign-off's logic and frozen checks on this database (run
 The hand-off views of the ECO (``make views``) keep release 1.0's LEF and
 pad table. The Liberty models differ in the fifth digit on some arcs,
 from the neighbours' new wires.
+
+The script stops before any edit when no spare group within reach has the
+gates. With the reach set to 60 um (``ECO_SPARE_REACH``) it ended with
+"no spare group within 60 um of overflow_gray[15] ... has a free
+sg13g2_nor2_1 and sg13g2_inv_1: 0 groups within reach"; at 120 um it
+picked the same groups as ``eco1-a``.
+
+Sign-off ``signoff-12``
+-----------------------
+
+``make signoff-1.1 SIGNOFF_FLAGS=--record`` in a worktree of commit
+6c1fc67, on ``eco1-a``'s database and GDS and a copy of release 1.0's
+final database, both taken as up to date: ``make views``, then the whole
+sign-off with 8 jobs from 22:07 to 01:03, 10,408 s of it in ``drc``
+(excerpt in ``signoff-12.txt``).
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1828 s
+           fail top_layer: 75 nets above Metal5: clk_core on TopMetal2 at 378.000 105.000 um, ...
+   PASS  drc          3 of 3 items passed, 10408 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL gregale_eco1 (not signed off): 29 passed; failed: routing; not applicable: lock, levels, faults, record
+
+The routing item is release 1.0's: the 75 signal ports' pins on their
+bond pads, which ``frozen`` holds unchanged. Its row for
+``gregale_eco1`` joined ``signoff/pending`` (commit 66acd68) after this
+run had read the list, so the run counts it as failed. Run
+``eco1-record``, which read the list with the row, shows it as open. Every
+other check passed: ``frozen`` 11 of 11, ``equiv`` 6 of 6, ``rtl``,
+``gatesim`` 24 of 24 (the twelve bench runs on both netlists),
+``crossings`` 14 of 14, ``slack`` 60 of 60 with setup +0.2107 ns at slow
+and hold +0.070953 ns at fast as in release 1.0, ``ir`` VDD 0.778%,
+``lvs`` 23 of 23, ``drc`` clean, ``rebuilt`` 5 of 5 against
+``views/eco1``, mutants 29 of 30 and 20 of 20 (survivor 18). The recorded
+figures equal those of ``eco1-record`` row for row.
+
+``make`` stopped after the failed sign-off, so the own checks ran by hand
+on the same build with release 1.1's settings (``signoff-own-1.1``'s
+command line), and all passed: four-state reset on the RTL and the
+netlist, netlist MBIST and TAP (IDCODE read 3a7ce0f1), latency (10
+cycles), layout (decap 49.28%, spare reach 168.3 um, keep-out, signal
+layers, macro supply vias), GDS, IR (0.778%) and scan shift.
+
+``make handoff`` first read release 1.0's sign-off folder and wrote into
+``build/handoff/``: each report runs in a make of ``flow/views.mk`` alone,
+which did not see the release's folders. The Makefile now exports them,
+and the second run wrote release 1.1's reports (``handoff-signoff-12.txt``).
+
+Release run ``release-4``
+-------------------------
+
+``make -j2 -k signoff`` in a clean clone of commit 42edec2, with the
+checkout and its build under ``/var/cache/gregale/release4`` so that both
+outlive a session. It started at 23:00 on 25 December. Release 1.0's flow
+reached detailed routing at 00:28 with a ``5_2_detailed_route.odb`` of
+the same size as ``release-3``'s. The sign-off of both releases cannot
+end inside this session, so the run resumes on the same build with the
+same command.

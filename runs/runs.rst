@@ -279,3 +279,43 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - 679,219
      - ``closure.rst``, ``signoff-11.txt``, ``handoff-release-3.txt``
+   * - eco1-a / eco1-logic (release 1.1, ECO 1)
+     - ``eco/eco1/eco.tcl`` of da85403 on a copy of release-3's ``6_final.odb`` (6 threads)
+     - ECO database, netlist and GDS; two spare groups rewired (four gates), 10 nets routed anew, 17 rerouted in all; no antenna net, no router marker; ``frozen``, ``equiv``, ``structure`` and ``crossings`` passed
+     - -
+     - -
+     - -
+     - -
+     - none
+     - unchanged
+     - ``eco1.rst``
+   * - eco1-record
+     - ``signoff run signoff/gregale_eco1.toml --only`` every check with a recorded figure, ``--record``, on eco1-a
+     - 17 figures of ``gregale_eco1`` written to ``signoff.csv`` (commit 42edec2); routing ``top_layer`` open as in release 1.0
+     - +0.211 (sign-off)
+     - 0
+     - +0.071 at fast
+     - -
+     - -
+     - 679,219
+     - ``eco1.rst``
+   * - signoff-12 (release 1.1, ECO 1)
+     - ``make signoff-1.1 SIGNOFF_FLAGS=--record`` in a worktree of 6c1fc67 on eco1-a's database, then own checks and ``make handoff`` by hand
+     - whole sign-off, 22:07 to 01:03; SIGNOFF FAIL on routing ``top_layer`` alone, 29 passed (the item's 'tool:' row was added after the run read the list); ``frozen`` 11 of 11, ``equiv`` 6 of 6, ``drc`` and ``lvs`` clean; every own check passed
+     - +0.211 (sign-off)
+     - 0
+     - met in every mode (+0.071 at fast)
+     - -
+     - none
+     - 679,219
+     - ``eco1.rst``, ``signoff-12.txt``, ``handoff-signoff-12.txt``
+   * - release-4 (releases 1.0 and 1.1)
+     - clean clone of 42edec2 under ``/var/cache``, ``make -j2 -k signoff`` without ``--record``
+     - started 23:00 on 25 December; flow at release 1.0's ECO passes when this session closed; resumes on the same build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco1.rst``
