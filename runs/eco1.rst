@@ -139,7 +139,11 @@ layers, macro supply vias), GDS, IR (0.778%) and scan shift.
 ``make handoff`` first read release 1.0's sign-off folder and wrote into
 ``build/handoff/``: each report runs in a make of ``flow/views.mk`` alone,
 which did not see the release's folders. The Makefile now exports them,
-and the second run wrote release 1.1's reports (``handoff-signoff-12.txt``).
+and the second run (01:06 to 02:02) passed every report of release 1.1:
+IR, decap, spare reach, the pads at three corners, the output bus (0.590
+ns in ``func``, 0.572 ns in ``shift``) and the netlist simulations without
+delays and with the SDF at slow and fast, each reading IDCODE 3a7ce0f1
+(``handoff-signoff-12.txt``).
 
 Release run ``release-4``
 -------------------------

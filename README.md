@@ -75,7 +75,11 @@ release's RTL.
   `signoff/pending`, as the one open item. Its own checks and
   `make handoff` passed in full. See "Release 1.0".
 * Release 1.1 (ECO 1, commit 42edec2): sign-off `signoff-12` of ECO run
-  `eco1-a` gave **SIGNOFF FAIL** on routing's top layer alone, with 29 checks passed. That item's 'tool:' row joined `signoff/pending` (commit 66acd68) after the run had read the list; with the row, as in run `eco1-record` and in commit 42edec2, the item is open, not failed. See "Release 1.1".
+  `eco1-a` gave **SIGNOFF FAIL** on routing's top layer alone, with 29
+  checks passed. That item's 'tool:' row joined `signoff/pending` (commit
+  66acd68) after the run had read the list; with the row, as in run
+  `eco1-record` and in commit 42edec2, the item is open, not failed. See
+  "Release 1.1".
 * The release run of both releases, `release-4` (`make -j2 -k signoff`
   in a clean clone of commit 42edec2, build under `/var/cache`), started
   at 23:00 on 25 December. The flow and sign-off of both releases take
@@ -130,7 +134,10 @@ net and no router marker after six detailed-routing iterations.
 
 Sign-off `signoff-12` on `eco1-a` (`runs/signoff-12.txt`):
 
-* Verdict: SIGNOFF FAIL on routing's top layer alone, with 29 checks passed. That item's 'tool:' row joined `signoff/pending` (commit 66acd68) after the run had read the list; with the row, as in run `eco1-record` and in commit 42edec2, the item is open, not failed.
+* Verdict: SIGNOFF FAIL on routing's top layer alone, with 29 checks
+  passed. That item's 'tool:' row joined `signoff/pending` (commit
+  66acd68) after the run had read the list; with the row, as in run
+  `eco1-record` and in commit 42edec2, the item is open, not failed.
 * `frozen` 11 of 11: base layers, placement, clock tree, ports, pins,
   pin order, outline, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged.
   Goals: cells added, removed, resized and moved 0; nets rerouted 17.
@@ -145,9 +152,19 @@ Sign-off `signoff-12` on `eco1-a` (`runs/signoff-12.txt`):
   0xFFFF, reads 0xFFFF again after 68,925, passes a checked quiet stream
   of 3,000 events in all three classes, and reads 0 after `rst_n`.
   Mutants on the patched RTL: 29 of 30 and 20 of 20 with the extra
-  benches (the same survivor, mutant 18, as release 1.0).
-* Own checks on the ECO's database (every own check passed: four-state reset on RTL and netlist, netlist MBIST and TAP with IDCODE 0x3A7CE0F1, latency 10 cycles, layout with decap 49.28% and spare reach 168.3 um, GDS, IR and scan shift).
-* `make handoff` on the ECO's views: the IR, decap, spare-cell, pad-timing and output-bus reports passed (0.590 ns in `func`, 0.572 ns in `shift`); the netlist simulations with the SDF were still running when this was written.
+  benches, 90% and 80% by the design's own bench alone (limits 85% and
+  70%), the survivor mutant 18 as in release 1.0.
+* Own checks on the ECO's database (every own check passed: four-state
+  reset on RTL and netlist, netlist MBIST and TAP with IDCODE 0x3A7CE0F1,
+  latency 10 cycles, layout with decap 49.28% and spare reach 168.3 um,
+  GDS, IR and scan shift).
+* `make handoff` on the ECO's views passed every report: IR, decap
+  (49.28%), spare reach (168.3 um), each interface at the pads at three
+  corners, the output bus's fixed delay (0.590 ns or more in `func`,
+  0.572 ns or more in `shift`), and the TAP, MBIST, planted-fault and
+  reset simulations of the final netlist without delays and with the SDF
+  at slow and fast, each reading IDCODE 0x3A7CE0F1
+  (`runs/handoff-signoff-12.txt`).
 * Release 1.0's sign-off in the same `make signoff` keeps its `record`
   (19 of 19 in `signoff-11`); the release run `release-4` gives both.
 
@@ -341,9 +358,9 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`) passed in a fresh clone of commit 21a38a5
-with an empty `HOME` (48 minutes, run `ci12`); later commits change the
-ECO script's reporting, the pending list, the record file and docs.
+`make ci` (through `.ci/run`) passed in a fresh clone of commit 81e9a3c
+with an empty `HOME` (48 minutes, run `ci13`; `ci12` on 21a38a5 took as
+long); later commits change docs and run records only.
 
 `make -n signoff` lists the steps and runs none: the views, sign-off
 runs and own checks of each release are targets of their own, and only
