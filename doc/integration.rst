@@ -417,11 +417,23 @@ report says what else Icarus could not annotate.
 Run figures
 -----------
 
-Every figure below comes from the release run ``release-3``
+Every figure below comes from release 1.0's release run ``release-3``
 (``make signoff`` without ``--record`` in a clean clone of commit
 637511f), its sign-off run ``signoff-11`` and ``make
 handoff`` on its database (``runs/signoff-11.txt``,
 ``runs/handoff-release-3.txt``).
+
+Release 1.1 (commit 42edec2) is a metal-only ECO of release 1.0, and its
+sign-off run ``signoff-12`` and ``make handoff`` on ECO run ``eco1-a``
+give the same power, IR drop, slack, clock slew, output bus fixed delay,
+decap and spare reach to the digits shown, and the pads' timing within
+1 ps at every corner (``runs/signoff-12.txt``,
+``runs/handoff-signoff-12.txt``). Its LEF, pad table, pins and scan
+chains are release 1.0's, and its netlist simulations read IDCODE
+0x3A7CE0F1. Release 1.1's views are built by ``make views`` into
+``build/eco1/views/``, its committed LEF, Liberty models and pad table
+are in ``views/eco1/``, and its hand-off reports come from ``make
+handoff`` in ``build/eco1/handoff/``.
 
 .. list-table::
    :header-rows: 1
