@@ -16,6 +16,8 @@ The picture is the final layout of the release run `release-3` (commit
 level's routing on Metal2 (blue), Metal3 (green), Metal4 (yellow) and
 Metal5 (red) and the grid's TopMetal1 and TopMetal2 straps (grey), with
 the eight macros, the pads and the keep-out in the south-west corner dark.
+Release 1.1 differs only in the wires of 17 nets and four rewired spare
+gates, which do not show at this scale.
 
 ## Releases
 
