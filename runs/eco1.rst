@@ -151,7 +151,8 @@ Release run ``release-4``
 ``make -j2 -k signoff`` in a clean clone of commit 42edec2, with the
 checkout and its build under ``/var/cache/gregale/release4`` so that both
 outlive a session. It started at 23:00 on 25 December. Release 1.0's flow
-reached detailed routing at 00:28 with a ``5_2_detailed_route.odb`` of
-the same size as ``release-3``'s. The sign-off of both releases cannot
+wrote ``5_route.odb`` at 01:08 and ``5_eco.odb`` at 02:15, both byte for
+byte ``release-3``'s, and was in the second ECO pass when this session
+closed. The sign-off of both releases cannot
 end inside this session, so the run resumes on the same build with the
 same command.

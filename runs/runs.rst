@@ -311,7 +311,7 @@ number of iterations. A dash means the stage did not produce that figure.
      - ``eco1.rst``, ``signoff-12.txt``, ``handoff-signoff-12.txt``
    * - release-4 (releases 1.0 and 1.1)
      - clean clone of 42edec2 under ``/var/cache``, ``make -j2 -k signoff`` without ``--record``
-     - started 23:00 on 25 December; flow at release 1.0's ECO passes when this session closed; resumes on the same build
+     - started 23:00 on 25 December; ``5_route`` (01:08) and ``5_eco`` (02:15) byte for byte release-3's; in the second ECO pass when this session closed; resumes on the same build
      - -
      - -
      - -

@@ -84,9 +84,10 @@ release's RTL.
   "Release 1.1".
 * The release run of both releases, `release-4` (`make -j2 -k signoff`
   in a clean clone of commit 42edec2, build under `/var/cache`), started
-  at 23:00 on 25 December. The flow and sign-off of both releases take
-  longer than one session here, so it is resumed on the same build and
-  its verdicts are not yet in. Until they are, release 1.1's figures are
+  at 23:00 on 25 December. Its `5_route.odb` and `5_eco.odb` are byte
+  for byte `release-3`'s. The flow and sign-off of both releases take
+  longer than one session here, so it is resumed on the same build
+  (`make -j2 -k signoff` in that clone) and its verdicts are not yet in. Until they are, release 1.1's figures are
   those of `signoff-12`.
 
 Run `rebuild-10` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
