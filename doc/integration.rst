@@ -428,7 +428,11 @@ sign-off run ``signoff-12`` and ``make handoff`` on ECO run ``eco1-a``
 give the same power, IR drop, slack, clock slew, output bus fixed delay,
 decap and spare reach to the digits shown, and the pads' timing within
 1 ps at every corner (``runs/signoff-12.txt``,
-``runs/handoff-signoff-12.txt``). Its LEF, pad table, pins and scan
+``runs/handoff-signoff-12.txt``). The release run ``release-4`` (a clean
+clone of 42edec2 that builds both releases) repeated them in its sign-off
+runs ``signoff-13`` (release 1.0) and ``signoff-14`` (release 1.1), with
+byte-for-byte the same final databases (``runs/signoff-13.txt``,
+``runs/signoff-14.txt``, ``runs/handoff-release-4.txt``). Its LEF, pad table, pins and scan
 chains are release 1.0's, and its netlist simulations read IDCODE
 0x3A7CE0F1. Release 1.1's views are built by ``make views`` into
 ``build/eco1/views/``, its committed LEF, Liberty models and pad table

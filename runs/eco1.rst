@@ -152,7 +152,46 @@ Release run ``release-4``
 checkout and its build under ``/var/cache/gregale/release4`` so that both
 outlive a session. It started at 23:00 on 25 December. Release 1.0's flow
 wrote ``5_route.odb`` at 01:08 and ``5_eco.odb`` at 02:15, both byte for
-byte ``release-3``'s, and was in the second ECO pass when this session
-closed. The sign-off of both releases cannot
-end inside this session, so the run resumes on the same build with the
-same command.
+byte ``release-3``'s, and was stopped by the end of that session in the
+second ECO pass. At 03:35 on 26 December the same command resumed it on
+the same build; make began that pass again from ``5_eco.odb``.
+
+* Release 1.0's flow: ``5_eco2.odb`` (04:15) and the final ``6_final.odb``,
+  ``6_final.v`` and ``6_final.def`` (05:16) byte for byte ``release-3``'s;
+  ``6_final.gds`` (05:26) the same, record for record, apart from the
+  creation dates in its library and structure headers (compared with a
+  record reader, not committed).
+* ``make eco`` (05:16 to 05:41): the resynthesised reference netlist
+  differs from ``eco1-a``'s only in the source paths of its attributes;
+  the ECO's ``6_final.odb``, ``6_final.v``, ``6_final.def`` and
+  ``scan_chains.txt`` are byte for byte ``eco1-a``'s, with the same four
+  spare gates (``spare_44_cell_3``/``5``, 108.6 um; ``spare_38_cell_3``/``5``,
+  90.2 um) and the same 10 nets routed; its GDS matches ``eco1-a``'s
+  apart from the dates.
+* ``make views`` for each release: the LEF, the three Liberty models and
+  the pad table equal the committed ones under ``views/`` and
+  ``views/eco1/`` byte for byte.
+* Sign-off ``signoff-13`` (release 1.0, 05:29 to 08:36, ``drc`` 11,212 s)
+  and ``signoff-14`` (release 1.1, 05:44 to 08:54, ``drc`` 11,422 s) side
+  by side with 7 jobs each: both SIGNOFF OPEN with routing's top layer,
+  the 'tool:' row of each, as the one open item. ``signoff-13``: 29
+  passed, ``record`` 19 of 19, ``rebuilt`` 5 of 5; not applicable lock,
+  frozen, levels, faults. ``signoff-14``: 30 passed, ``frozen`` 11 of 11,
+  ``goals`` 7 of 7 (0 cells added, removed, resized or moved; 17 nets
+  rerouted), ``equiv`` 6 of 6, ``record`` 19 of 19, ``rebuilt`` 5 of 5;
+  not applicable lock, levels, faults. Setup +0.210658 ns (1.0) and
+  +0.210703 ns (1.1) at slow in ``func``, hold +0.070952 and +0.070953 ns
+  at fast, IR VDD 0.778% in both.
+* ``make own-checks`` after each sign-off, as ``make signoff`` runs it:
+  every own check passed on both databases (``signoff-13.txt``,
+  ``signoff-14.txt``). ``make signoff`` ended with exit 0 at 08:59.
+* Hand-off reports: at commit 42edec2 ``make handoff`` does not pass a
+  release's folders on to its reports, so each report target ran with
+  them on make's command line, four while the sign-offs ran and the IR
+  report after each (``handoff-release-4.txt``). Every report passed for
+  both releases; the netlist simulations read IDCODE 2a7ce0f1 on release
+  1.0 and 3a7ce0f1 on release 1.1, without delays and with the SDF at
+  slow and fast.
+
+The lock check is not applicable in the clone, which has nothing beside
+it.

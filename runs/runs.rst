@@ -310,12 +310,12 @@ number of iterations. A dash means the stage did not produce that figure.
      - 679,219
      - ``eco1.rst``, ``signoff-12.txt``, ``handoff-signoff-12.txt``
    * - release-4 (releases 1.0 and 1.1)
-     - clean clone of 42edec2 under ``/var/cache``, ``make -j2 -k signoff`` without ``--record``
-     - started 23:00 on 25 December; ``5_route`` (01:08) and ``5_eco`` (02:15) byte for byte release-3's; in the second ECO pass when this session closed; resumes on the same build
+     - clean clone of 42edec2 under ``/var/cache``, ``make -j2 -k signoff`` without ``--record``; stopped by a session's end in release 1.0's second ECO pass and resumed on the same build by the same command
+     - 23:00 on 25 December to 08:59 on 26 December, exit 0; release 1.0's final database byte for byte release-3's, the ECO's byte for byte eco1-a's; sign-offs ``signoff-13`` (1.0) and ``signoff-14`` (1.1) both SIGNOFF OPEN on routing ``top_layer`` alone ('tool:' rows), ``record`` 19 of 19 in each, ``frozen`` 11 of 11 and ``equiv`` 6 of 6 for 1.1, ``drc`` and ``lvs`` clean; every own check and hand-off report passed for both
+     - +0.211 (sign-off, both)
+     - 0
+     - met in every mode (+0.071 at fast, both)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - ``eco1.rst``
+     - none
+     - 679,219
+     - ``eco1.rst``, ``signoff-13.txt``, ``signoff-14.txt``, ``handoff-release-4.txt``

@@ -25,8 +25,8 @@ Each release is named by its commit; the repository holds no tags.
 
 | Release | Commit | Contents | Sign-off |
 |---|---|---|---|
-| 1.0 | 637511f | the first release | release run `release-3`, sign-off `signoff-11`: SIGNOFF OPEN, routing's 'tool:' row the only open item |
-| 1.1 | 42edec2 | ECO 1 on release 1.0, in metal alone: `OVERFLOW_COUNT` stops at 0xFFFF, IDCODE version 0x3 (0x3A7CE0F1) | ECO run `eco1-a`, sign-off `signoff-12`: see "Release 1.1"; release run `release-4` (clean clone of 42edec2) under way |
+| 1.0 | 637511f | the first release | release run `release-3`, sign-off `signoff-11`: SIGNOFF OPEN, routing's 'tool:' row the only open item; repeated by release run `release-4` (clean clone of 42edec2), sign-off `signoff-13`: SIGNOFF OPEN, `record` 19 of 19 |
+| 1.1 | 42edec2 | ECO 1 on release 1.0, in metal alone: `OVERFLOW_COUNT` stops at 0xFFFF, IDCODE version 0x3 (0x3A7CE0F1) | release run `release-4` (`make -j2 -k signoff` in a clean clone of 42edec2), sign-off `signoff-14`: SIGNOFF OPEN, routing's 'tool:' row the only open item; see "Release 1.1" |
 
 Release 1.1 ships: `make views` and `make handoff` build its views and
 reports, and `RELEASE=1.0` gives release 1.0's. `make` still rebuilds
@@ -38,10 +38,12 @@ flow, and `make signoff` signs off both releases.
 Release 1.0's figures are sign-off's from run `signoff-11`, the sign-off
 step of the release run `release-3` (`make signoff` without `--record` in
 a clean clone of commit 637511f), with its own checks and `make handoff`.
-Release 1.1's are from run `signoff-12`, the whole sign-off of ECO run
-`eco1-a` (commit 6c1fc67's configuration; the ECO built on a copy of
-`release-3`'s final database), with its own checks and `make handoff`
-(`runs/eco1.rst`). Bench figures are sign-off's `bench` check on each
+Release 1.1's are from run `signoff-14`, the sign-off of release 1.1 in
+the release run `release-4` (`make -j2 -k signoff` in a clean clone of
+commit 42edec2, which also gave release 1.0's `signoff-13` with the same
+figures as `signoff-11`), with its own checks and hand-off reports
+(`runs/signoff-14.txt`, `runs/handoff-release-4.txt`, `runs/eco1.rst`);
+they equal those of `signoff-12` on ECO run `eco1-a`. Bench figures are sign-off's `bench` check on each
 release's RTL.
 
 | Target | Limit | Release 1.0 | Release 1.1 | State |
@@ -75,20 +77,23 @@ release's RTL.
 * Release 1.0 (commit 637511f): the release run `release-3` gave
   **SIGNOFF OPEN**, with routing's top layer, a 'tool:' row of
   `signoff/pending`, as the one open item. Its own checks and
-  `make handoff` passed in full. See "Release 1.0".
-* Release 1.1 (ECO 1, commit 42edec2): sign-off `signoff-12` of ECO run
-  `eco1-a` gave **SIGNOFF FAIL** on routing's top layer alone, with 29
-  checks passed. That item's 'tool:' row joined `signoff/pending` (commit
-  66acd68) after the run had read the list; with the row, as in run
-  `eco1-record` and in commit 42edec2, the item is open, not failed. See
-  "Release 1.1".
-* The release run of both releases, `release-4` (`make -j2 -k signoff`
-  in a clean clone of commit 42edec2, build under `/var/cache`), started
-  at 23:00 on 25 December. Its `5_route.odb` and `5_eco.odb` are byte
-  for byte `release-3`'s. The flow and sign-off of both releases take
-  longer than one session here, so it is resumed on the same build
-  (`make -j2 -k signoff` in that clone) and its verdicts are not yet in. Until they are, release 1.1's figures are
-  those of `signoff-12`.
+  `make handoff` passed in full. The release run `release-4` (clean clone
+  of 42edec2) repeated it: sign-off `signoff-13` gave SIGNOFF OPEN with
+  the same open item, `record` 19 of 19, every own check and hand-off
+  report passing, on a final database byte for byte `release-3`'s. See
+  "Release 1.0".
+* Release 1.1 (ECO 1, commit 42edec2): the release run `release-4`
+  (`make -j2 -k signoff` in a clean clone of 42edec2, build under
+  `/var/cache`) gave **SIGNOFF OPEN** in sign-off `signoff-14`, with
+  routing's top layer, the 'tool:' row for the same 75 bond-pad pins, as
+  the one open item and 30 checks passed (`frozen` 11 of 11, `equiv`,
+  `drc`, `lvs`, `record` 19 of 19 among them). Every own check on the
+  ECO's database and every hand-off report passed. See "Release 1.1".
+* `release-4` started at 23:00 on 25 December, was stopped by the end of
+  a session in release 1.0's second ECO pass, and was resumed on the same
+  build by the same command at 03:35 on 26 December; `make signoff` ended
+  with exit 0 at 08:59. Its flow repeated `release-3` byte for byte and
+  its ECO repeated `eco1-a` byte for byte (`runs/eco1.rst`).
 
 Run `rebuild-10` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone of commit c824ca3 (the frozen RTL, the fitted layer values, the
@@ -135,7 +140,35 @@ four spare gates rewired, none added, moved, resized or removed; nets: 10
 routed anew, 17 rerouted in all with the router's neighbours; no antenna
 net and no router marker after six detailed-routing iterations.
 
-Sign-off `signoff-12` on `eco1-a` (`runs/signoff-12.txt`):
+Release run `release-4`, sign-off `signoff-14` (`runs/signoff-14.txt`,
+`runs/handoff-release-4.txt`): `make -j2 -k signoff` in a clean clone of
+commit 42edec2 built release 1.0 from synthesis (byte for byte
+`release-3`'s final database), then `make eco` on it (05:16 to 05:41 on
+26 December; the ECO's database, netlist, DEF and scan chains byte for
+byte `eco1-a`'s, the same four spare gates), then both sign-offs side by
+side with 7 jobs each:
+
+* Release 1.1: SIGNOFF OPEN (not signed off), 30 checks passed; open:
+  routing (`top_layer`, the 'tool:' row of `gregale_eco1`, the same 75
+  bond-pad pins); not applicable: lock (nothing beside the clone), levels,
+  faults. `frozen` 11 of 11, `goals` 7 of 7 (cells added, removed,
+  resized and moved 0; nets rerouted 17), `equiv` 6 of 6, `rebuilt` 5 of
+  5, `record` 19 of 19, DRC no marker (11,422 s), LVS 23 of 23.
+* Setup +0.211 ns at slow (`func`; 0.210703 ns), hold +0.071 ns at fast
+  (0.070953 ns), met in every mode at every corner (60 of 60); IR VDD
+  0.778%, 121.9 mW.
+* Every own check on the ECO's database passed, with IDCODE 3a7ce0f1 on
+  the netlist; the hand-off reports (run target by target in that clone,
+  see the excerpt) passed: IR, decap 49.28%, spare reach 168.3 um, the pads
+  at three corners, the output bus (0.590 ns in `func`, 0.572 ns in
+  `shift`), and the netlist simulations without delays and with the SDF
+  at slow and fast.
+* Release 1.0 in the same run (`signoff-13`, `runs/signoff-13.txt`):
+  SIGNOFF OPEN with routing's 'tool:' row alone, `record` 19 of 19, every
+  own check and hand-off report passing.
+
+Sign-off `signoff-12` on `eco1-a`, before the release run, with the same
+figures (`runs/signoff-12.txt`):
 
 * Verdict: SIGNOFF FAIL on routing's top layer alone, with 29 checks
   passed. That item's 'tool:' row joined `signoff/pending` (commit
@@ -168,8 +201,8 @@ Sign-off `signoff-12` on `eco1-a` (`runs/signoff-12.txt`):
   reset simulations of the final netlist without delays and with the SDF
   at slow and fast, each reading IDCODE 0x3A7CE0F1
   (`runs/handoff-signoff-12.txt`).
-* Release 1.0's sign-off in the same `make signoff` keeps its `record`
-  (19 of 19 in `signoff-11`); the release run `release-4` gives both.
+* Release 1.0's sign-off in the same `make signoff` keeps its `record`:
+  19 of 19 in `signoff-13` of the release run `release-4`.
 
 ## Release 1.0
 
@@ -259,16 +292,12 @@ Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
   rows of `signoff/pending` (`gregale` and `gregale_eco1`) start with
   'tool:'; the project's layout check, which finds no routed shape of any
   net above Metal5, stands in. Tried again in every sign-off run,
-  unchanged: `signoff-11` for release 1.0, and `eco1-record` and
-  `signoff-12` for release 1.1 (the same 75 pins, which the ECO keeps).
+  unchanged: `signoff-11` and `signoff-13` for release 1.0, and
+  `eco1-record`, `signoff-12` and `signoff-14` for release 1.1 (the same
+  75 pins, which the ECO keeps), all with `signoff` 1.6d.
 * Mutant 18 survives in both releases: the BIST collar's port B data
   register has no reset, and its reset value never reaches an output
   (argued equivalent).
-* The release run of both releases, `release-4`, had not ended when this
-  session closed. It resumes on the same build; until its verdicts are in,
-  release 1.1's figures are `signoff-12`'s, made on a copy of release 1.0's
-  database and printed as FAIL on the routing row alone (see "Release
-  1.1").
 * The fast-corner SPEF of the hand-off views holds 0.786 times nominal
   capacitance where 0.88 was meant (`flow/extract.tcl`, "Hand-off
   views"). It waits for the next flow change, as release 1.0 must rebuild
@@ -281,7 +310,10 @@ Closed since run `rebuild-8` (`runs/closure.rst`, `doc/design_review.rst`):
 * At commit 42edec2, `make handoff` ran each report in a make that did
   not see release 1.1's folders, and so read release 1.0's sign-off report
   and wrote into `build/handoff/`. The Makefile now exports them; in the
-  release run's clone the folders go on make's command line.
+  release run `release-4`'s clone the folders went on make's command line,
+  and the reports ran target by target (`runs/handoff-release-4.txt`); the
+  exported folders of the current Makefile have not yet had a clean-clone
+  run of `make handoff` of their own (CI builds no views).
 * The release runs before `release-3` were stopped: `release-1` (clean
   clone of f0b74df) on the order of two Liberty timing groups (fixed in
   473d756), `release-2` (clean clone of 473d756) when the output bus stage
@@ -302,7 +334,7 @@ committed, release 1.0's under `views/` (from the final database of trial
 `bus-1`, which the release run `release-3` repeats byte for byte) and
 release 1.1's under `views/eco1/` (from ECO run `eco1-a`). Sign-off's
 `rebuilt` check holds each release's equal to the ones that a run builds
-(5 of 5 in `signoff-11` and in `signoff-12`). Release 1.1's LEF and pad
+(5 of 5 in `signoff-11`, `signoff-12`, `signoff-13` and `signoff-14`). Release 1.1's LEF and pad
 table equal release 1.0's. Its Liberty models differ in the fifth digit on
 some arcs, from the wires of the seven neighbour nets that the router
 moved. `make handoff` writes the IR, decap and spare-cell reports, the
@@ -329,7 +361,7 @@ unchanged, so the fix waits for the next flow change (listed under
 | `murphi/` | Murphi models of the fetch pipeline, the scrub at a fixed rate and the MBIST handshake |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages: floorplan, power grid, placement, scan, clock tree, routing, GDS |
-| `scripts/` | the project's own checks (floorplan, layout, GDS, scan shift, four-state reset, netlist MBIST and TAP, latency, IR), and the layer RC fit |
+| `scripts/` | the project's own checks (floorplan, layout, GDS, scan shift, four-state reset, netlist MBIST and TAP, latency, IR), the layer RC fit, and the sign-off excerpts of `runs/` (`signoff_excerpt.py`, from a run's report.json) |
 | `signoff/` | sign-off configurations of release 1.0 (`gregale.toml`) and 1.1 (`gregale_eco1.toml`), their shared part (`gregale.common.toml`), the locked limits and the pending list |
 | `eco/` | ECO 1 (release 1.1): patches to the RTL, bench, own tests and model, its design file, and the ECO script on release 1.0's database (`eco/eco1/`), with its make rules (`eco/eco1.mk`) |
 | `doc/` | specification (`spec.rst`), interface (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`) |
