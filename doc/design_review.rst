@@ -227,7 +227,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - Bench ``test=overflow_stop`` on the patched RTL and, through
        ``gatesim``, on the ECO's netlist (count held at 0xFFFF past
        65,536 losses, cleared by ``rst_n``); sign-off ``equiv`` and
-       ``crossings`` on the ECO's netlist
+       ``crossings`` on the ECO's netlist (each passed in ``signoff-12``
+       and ``signoff-14``)
    * - E2
      - Release 1.1's IDCODE bit 28 (version 0x3) loaded in Capture-DR
        under another instruction, or in Shift-DR, corrupts
@@ -251,7 +252,9 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
      - Sign-off ``frozen`` (base layers, placement, clock tree, ports,
        pins, outline and the two top metals against release 1.0's
        database) and its goals on cells added, removed, resized and
-       moved; ``drc``, ``lvs`` and ``slack`` on the ECO
+       moved; ``drc``, ``lvs`` and ``slack`` on the ECO (each passed in
+       sign-off runs ``signoff-12`` and ``signoff-14``, the latter in the
+       release run ``release-4``)
 
 The review also found no fault in the bank and address mapping, the
 six-bank window, forwarding for events one, two and three slots apart,
