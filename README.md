@@ -92,8 +92,9 @@ release's RTL.
 * `release-4` started at 23:00 on 25 December, was stopped by the end of
   a session in release 1.0's second ECO pass, and was resumed on the same
   build by the same command at 03:35 on 26 December; `make signoff` ended
-  with exit 0 at 08:59. Its flow repeated `release-3` byte for byte and
-  its ECO repeated `eco1-a` byte for byte (`runs/eco1.rst`).
+  with exit 0 at 08:59. Its final databases, netlists and DEFs equal
+  `release-3`'s and `eco1-a`'s byte for byte, and its GDS files theirs
+  apart from the header dates (`runs/eco1.rst`).
 
 Run `rebuild-10` ran `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone of commit c824ca3 (the frozen RTL, the fitted layer values, the
