@@ -69,7 +69,8 @@
       "+test=mbist",
       "+test=tap",
       "+test=flush",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=overflow_stop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,6 @@
 # Back end of gregale: scan, clock tree, routing and the final GDS
 
-BACKEND_THREADS = 6
+BACKEND_THREADS = 10
 BACKEND_COMMON = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/config.mk
 KLAYOUT ?= klayout
 SEALRING = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py

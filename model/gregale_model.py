@@ -37,10 +37,19 @@ HIST = 0x400
 
 AGE_LIMIT = 1 << 14
 TIMESTAMP_WRAP = 1 << 16
+OVERFLOW_FULL = 0xFFFF
 
 
 def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def overflow_count(lost):
+    """OVERFLOW_COUNT after a number of words lost at the full input FIFO since reset.
+
+    The count stops at 0xFFFF, and only reset clears it.
+    """
+    return min(lost, OVERFLOW_FULL)
 
 
 def event_word(row, column, timestamp):
@@ -232,7 +241,7 @@ class Gregale:
             self.holding = None if value is None else value >> 16
             return None if value is None else value & 0xFFFF
         if address == OVERFLOW_COUNT:
-            return 0 if self.no_overflow else None
+            return overflow_count(0) if self.no_overflow else None
         if HIST <= address < HIST + self.bins:
             return self.hist[address - HIST]
         table, index = self.table(address)

@@ -136,6 +136,17 @@ def test_holding_register_across_a_carry():
     assert read(Gregale(), gm.OVERFLOW_COUNT) == gm.Unknown(gm.OVERFLOW_COUNT)
 
 
+@pytest.mark.parametrize("lost, expected", [
+    (0, 0), (1, 1), (65534, 0xFFFE), (65535, 0xFFFF), (65536, 0xFFFF), (70000, 0xFFFF), (1 << 20, 0xFFFF)])
+def test_overflow_count_stops_at_full_scale(lost, expected):
+    assert gm.overflow_count(lost) == expected
+
+
+def test_overflow_count_never_falls():
+    counts = [gm.overflow_count(lost) for lost in range(65530, 65545)]
+    assert counts == sorted(counts) and counts[-1] == 0xFFFF
+
+
 def test_clear_splits_events_in_stream_order():
     model = Gregale()
     for timestamp in range(3):

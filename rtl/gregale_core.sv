@@ -34,6 +34,7 @@ module gregale_core (
   logic [29:0] fifo_word;
   logic        fifo_pop;
   logic [14:0] core_time;
+  logic        core_time_loaded;
   logic [15:0] overflow_count;
 
   logic                      fetch_quiet;
@@ -116,6 +117,7 @@ module gregale_core (
     .fifo_word(fifo_word),
     .fifo_pop(fifo_pop),
     .core_time(core_time),
+    .core_time_loaded(core_time_loaded),
     .overflow_count(overflow_count)
   );
 
@@ -127,6 +129,7 @@ module gregale_core (
     .fifo_word(fifo_word),
     .fifo_pop(fifo_pop),
     .core_time(core_time),
+    .core_time_loaded(core_time_loaded),
     .mbist_stop(mbist_stop),
     .fetch_quiet(fetch_quiet),
     .fetch_ready(fetch_ready),

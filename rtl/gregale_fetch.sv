@@ -14,6 +14,7 @@ module gregale_fetch
   input  logic [29:0] fifo_word,
   output logic fifo_pop,
   input  logic [14:0] core_time,
+  input  logic core_time_loaded,
   input  logic mbist_stop,
   output logic fetch_quiet,
   output logic fetch_ready,
@@ -357,15 +358,22 @@ module gregale_fetch
 
   assign pending_left = scrub_pending & ~clear_mask & ~written_on_clear;
 
-  // Age check on the words read two edges earlier. The clear window is
-  // 18,432 to 31,743, so age[14] = 1, age[13:11] != 0 and age[13:10] != 15.
+  // Age check on the words read two edges earlier
+  // The window's top leaves room for entries that are ahead of the core's
+  // copy of the time base: 1,024 ticks for a late event that set the copy
+  // back, and 32 for the copy's own lag. Until an event has loaded the time
+  // base after reset, the copy says nothing about the entries, so nothing
+  // is cleared.
+  localparam logic [14:0] AGE_CLEAR_MIN = 15'd18432;
+  localparam logic [14:0] AGE_CLEAR_MAX = 15'd31711;
+
   always_comb begin
     for (int h = 0; h < 16; h++) begin
       logic [15:0] entry;
       logic [14:0] age;
       entry = bank_read_data[h*16 +: 16];
       age = core_time - entry[14:0];
-      aged[h] = entry[15] & age[14] & (|age[13:11]) & ~(&age[13:10]);
+      aged[h] = core_time_loaded & entry[15] & (age >= AGE_CLEAR_MIN) & (age <= AGE_CLEAR_MAX);
     end
   end
 

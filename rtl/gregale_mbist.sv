@@ -221,7 +221,8 @@ module gregale_mbist (
 
   // Result
   // aborted and fail change only when the state leaves DECIDE or RESUME,
-  // never in ANSWER, so they are steady while the TAP can see done high.
+  // never in ANSWER, so they are steady while done is high until a reset
+  // clears all three at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aborted <= 1'b0;

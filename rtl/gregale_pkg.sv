@@ -54,6 +54,6 @@ package gregale_pkg;
   localparam logic [11:0] REG_HIST_BASE = 12'h400;
 
   localparam logic [15:0] CHIP_ID = 16'h0A51;
-  localparam logic [31:0] JTAG_IDCODE = 32'h2A7C_E0F1;
+  localparam logic [31:0] JTAG_IDCODE = 32'h4A7C_E0F1;
 
 endpackage

@@ -2,7 +2,8 @@
 // 16-entry asynchronous FIFO, and count the words lost at a full FIFO in a
 // Gray-coded counter that the core reads through per-bit synchronisers.
 // A 15-bit time base follows the sensor's timestamps on ev_clk and reaches
-// the core as a whole snapshot under a toggle request and acknowledge.
+// the core as a whole snapshot under a toggle request and acknowledge,
+// with a flag that tells whether an event has loaded it since reset.
 module gregale_rx (
   input  logic        ev_clk,
   input  logic        ev_rst_n,
@@ -17,6 +18,7 @@ module gregale_rx (
   input  logic        fifo_pop,
 
   output logic [14:0] core_time,
+  output logic        core_time_loaded,
   output logic [15:0] overflow_count
 );
 
@@ -40,7 +42,9 @@ module gregale_rx (
   logic [15:0] overflow_gray_at_core;
 
   logic [14:0] time_base;
+  logic        time_loaded;
   logic [14:0] time_snapshot;
+  logic        time_snapshot_loaded;
   logic        time_request;
   logic        time_request_at_core;
   logic        time_acknowledge;
@@ -78,12 +82,16 @@ module gregale_rx (
   );
 
   // Overflow counter
+  // The count stops at 0xFFFF: its Gray code, 0x8000, takes no further
+  // step, so the synchronised copy in the core never wraps either.
+  localparam logic [15:0] OVERFLOW_GRAY_FULL = 16'h8000;
+
   assign overflow_binary_next = gray_to_binary(overflow_gray) + 16'd1;
 
   always_ff @(posedge ev_clk or negedge ev_rst_n) begin
     if (!ev_rst_n) begin
       overflow_gray <= '0;
-    end else if (word_lost) begin
+    end else if (word_lost && overflow_gray != OVERFLOW_GRAY_FULL) begin
       overflow_gray <= overflow_binary_next ^ (overflow_binary_next >> 1);
     end
   end
@@ -106,11 +114,15 @@ module gregale_rx (
   end
 
   // Time base
+  // The count restarts from zero at reset while the sensor's does not, so
+  // the scrub must not trust it until an event has loaded it.
   always_ff @(posedge ev_clk or negedge ev_rst_n) begin
     if (!ev_rst_n) begin
       time_base <= '0;
+      time_loaded <= 1'b0;
     end else if (capture_valid && !capture_data[29]) begin
       time_base <= capture_data[14:0];
+      time_loaded <= 1'b1;
     end else begin
       time_base <= time_base + 15'd1;
     end
@@ -122,9 +134,11 @@ module gregale_rx (
   always_ff @(posedge ev_clk or negedge ev_rst_n) begin
     if (!ev_rst_n) begin
       time_snapshot <= '0;
+      time_snapshot_loaded <= 1'b0;
       time_request <= 1'b0;
     end else if (time_acknowledge_at_ev == time_request) begin
       time_snapshot <= time_base;
+      time_snapshot_loaded <= time_loaded;
       time_request <= !time_request;
     end
   end
@@ -140,9 +154,11 @@ module gregale_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_time <= '0;
+      core_time_loaded <= 1'b0;
       time_acknowledge <= 1'b0;
     end else if (time_request_at_core != time_acknowledge) begin
       core_time <= time_snapshot;
+      core_time_loaded <= time_snapshot_loaded;
       time_acknowledge <= time_request_at_core;
     end
   end

@@ -49,7 +49,11 @@ module gregale_tap (
   logic        status_top;
   logic        single_top;
   logic [11:0] status;
+  logic        done_sync;
+  logic [2:0]  done_seen;
   logic        done;
+  logic        held_aborted;
+  logic [7:0]  held_fail;
   logic        select_idcode;
   logic        select_ctrl;
   logic        select_status;
@@ -131,21 +135,40 @@ module gregale_tap (
   assign select_status = instruction == IR_MBIST_STATUS;
 
   // MBIST status
-  // done is synchronised here. aborted and fail are steady while done is
-  // high, and are masked while it is low so that no unsynchronised bit
-  // reaches the capture flops.
+  // aborted and fail are held here at the edge after the synchronised done
+  // rises, so that no bit from the core reaches the capture flops. A core
+  // reset clears done, aborted and fail at once, and the held bits are good
+  // only if done was still high after they were taken. So the status shows
+  // done once the synchronised done has been high at four edges in a row,
+  // the last of them sampled after the hold.
   gregale_sync u_done_sync (
     .clk(jtag_tck),
     .rst_n(jtag_trst_n),
     .d(mbist_done_async),
-    .q(done)
+    .q(done_sync)
   );
+
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      done_seen <= 3'd0;
+      held_aborted <= 1'b0;
+      held_fail <= 8'd0;
+    end else begin
+      done_seen <= {done_seen[1:0], done_sync};
+      if (done_sync && !done_seen[0]) begin
+        held_aborted <= mbist_aborted;
+        held_fail <= mbist_fail;
+      end
+    end
+  end
+
+  assign done = done_sync & (&done_seen);
 
   assign status[0] = mbist_request;
   assign status[1] = done;
-  assign status[2] = done & ~mbist_aborted & ~|mbist_fail;
-  assign status[3] = done & mbist_aborted;
-  assign status[11:4] = {8{done}} & mbist_fail;
+  assign status[2] = done & ~held_aborted & ~|held_fail;
+  assign status[3] = done & held_aborted;
+  assign status[11:4] = {8{done}} & held_fail;
 
   // Data registers
   // The selected register takes TDI at its own top bit.

@@ -122,15 +122,15 @@ reason = "output FIFO words, read only below the synchronised write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_rx.time_snapshot"]
-to = ["u_core.u_rx.core_time"]
-reason = "the time-base snapshot is held while its request toggle crosses, and the core loads it on the synchronised toggle"
+from = ["u_core.u_rx.time_snapshot", "u_core.u_rx.time_snapshot_loaded"]
+to = ["u_core.u_rx.core_time", "u_core.u_rx.core_time_loaded"]
+reason = "the time-base snapshot and its loaded flag are held while their request toggle crosses, and the core loads them on the synchronised toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist.aborted", "u_core.u_mbist.fail"]
-to = ["u_core.u_tap.dr_shift"]
-reason = "the MBIST result is steady while done is high, and the TAP masks it until its synchronised done is high"
+to = ["u_core.u_tap.held_aborted", "u_core.u_tap.held_fail"]
+reason = "the MBIST result is steady from before done rises until a reset clears it together with done; the TAP holds it one edge after its synchronised done rises and shows it only once done is still high two edges after the hold"
 
 [[crossing]]
 scheme = "other"

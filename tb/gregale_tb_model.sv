@@ -199,7 +199,8 @@ package gregale_tb_model;
       high = cycle_high;
     end
     else if (is_counter_high(address)) value = holding;
-    else if (address == 12'h01A) value = overflow_lost % 65536;
+    // OVERFLOW_COUNT stops at 0xFFFF from release 1.1
+    else if (address == 12'h01A) value = overflow_lost < 65535 ? overflow_lost : 65535;
     else if (address >= 12'h100 && address < 12'h100 + BINS - 1) value = own_edge[address - 12'h100];
     else if (address >= 12'h180 && address < 12'h180 + BINS - 1) value = nbr_edge[address - 12'h180];
     else if (address >= 12'h200 && address < 12'h200 + BINS) value = ap_kernel[address - 12'h200];

@@ -6,7 +6,7 @@ module four_state_tb;
   localparam real CORE_HALF = 4.3475;
   localparam real EV_HALF = 5.0;
   localparam real TCK_HALF = 20.0;
-  localparam logic [31:0] IDCODE = 32'h2A7C_E0F1;
+  localparam logic [31:0] IDCODE = 32'h4A7C_E0F1;
 
   logic clk_core = 1'b0;
   logic ev_clk = 1'b0;

@@ -8,7 +8,7 @@ module mbist_tap_tb;
   localparam real CORE_HALF = 4.3475;
   localparam real EV_HALF = 5.0;
   localparam real TCK_HALF = 20.0;
-  localparam logic [31:0] IDCODE = 32'h2A7C_E0F1;
+  localparam logic [31:0] IDCODE = 32'h4A7C_E0F1;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;

@@ -40,13 +40,13 @@ def test_netlist_sim_missing_netlist():
 
 
 # Another release's files, through GREGALE_TESTS and GREGALE_DESIGN
-# Each run gives release 1.0's RTL and bench with one IDCODE changed on one
-# side, so that only a script that reads the copy can fail on it.
+# Each run gives the RTL and bench with the IDCODE changed on one side to
+# release 1.1's, so that only a script that reads the copy can fail on it.
 def changed_idcode(source, target):
     text = source.read_text()
-    assert text.count("32'h2A7C_E0F1;") == 1
+    assert text.count("32'h4A7C_E0F1;") == 1
     target.parent.mkdir(parents=True, exist_ok=True)
-    target.write_text(text.replace("32'h2A7C_E0F1;", "32'h3A7C_E0F1;"))
+    target.write_text(text.replace("32'h4A7C_E0F1;", "32'h3A7C_E0F1;"))
 
 
 def test_netlist_sim_other_tests_folder(tmp_path):
@@ -54,7 +54,7 @@ def test_netlist_sim_other_tests_folder(tmp_path):
     status, output = run(["scripts/netlist_sim.sh", "rtl"],
                          GREGALE_TESTS=str(tmp_path / "tests"), CHECKS_DIR=str(tmp_path / "checks"))
     assert status != 0
-    assert "FAIL idcode: read 2a7ce0f1, expected 3a7ce0f1" in output
+    assert "FAIL idcode: read 4a7ce0f1, expected 3a7ce0f1" in output
     assert "FAIL netlist-sim: TAP or MBIST check failed on rtl" in output
     assert f"[design.json, {tmp_path}/tests/mbist_tap_tb.sv]" in output
 
@@ -69,7 +69,7 @@ def test_netlist_sim_other_design_file(tmp_path):
     status, output = run(["scripts/netlist_sim.sh", "rtl"],
                          GREGALE_DESIGN=str(tmp_path / "design.json"), CHECKS_DIR=str(tmp_path / "checks"))
     assert status != 0
-    assert "FAIL idcode: read 3a7ce0f1, expected 2a7ce0f1" in output
+    assert "FAIL idcode: read 3a7ce0f1, expected 4a7ce0f1" in output
     assert f"[{tmp_path}/design.json, tests/mbist_tap_tb.sv]" in output
 
 
