@@ -67,7 +67,7 @@
       "+test=random",
       "+test=reset",
       "+test=mbist",
-      "+test=tap",
+      "+test=tap,status_reset",
       "+test=flush",
       "+test=scrub",
       "+test=overflow_stop"

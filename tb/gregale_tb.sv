@@ -100,6 +100,7 @@ module gregale_tb;
   longint core_cycle = 0;
   realtime last_ev_rise = 0;
   realtime last_tck_rise = 0;
+  longint tck_rises = 0;
   logic tdo_before_rise = 1'b0;
   bit shifting_before_rise = 1'b0;
 
@@ -114,6 +115,7 @@ module gregale_tb;
   tap_state_t launch_state = TEST_LOGIC_RESET;
   event update_dr_entered;
   realtime capture_dr_time = 0;
+  longint capture_dr_edge = 0;
   logic shifted [$];
 
   // Output checking starts once a reset has acted
@@ -167,6 +169,7 @@ module gregale_tb;
       tdo_before_rise = jtag_tdo;
       shifting_before_rise = launch_state == SHIFT_DR || launch_state == SHIFT_IR;
       last_tck_rise = $realtime;
+      tck_rises++;
       drive_tck = 1'b1;
       #(TCK_PERIOD / 2.0);
       drive_tck = 1'b0;
@@ -711,7 +714,10 @@ module gregale_tb;
     end else begin
       launch_state <= tap_state;
       tap_state <= tap_next(tap_state, drive_tms);
-      if (tap_state == CAPTURE_DR) capture_dr_time = $realtime;
+      if (tap_state == CAPTURE_DR) begin
+        capture_dr_time = $realtime;
+        capture_dr_edge = tck_rises;
+      end
       if (tap_next(tap_state, drive_tms) == UPDATE_DR) -> update_dr_entered;
     end
   end
@@ -1731,6 +1737,118 @@ module gregale_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // MBIST status under rst_n
+
+  // A status scan with rst_n falling offset ns ahead of its Capture-DR edge.
+  // tap_scan leaves Run-Test/Idle at the first falling edge, so Capture-DR
+  // is the third rising edge after it.
+  task automatic status_reset_trial(input real offset, output logic [11:0] status);
+    logic [63:0] seen;
+    realtime fall = 0;
+    fork
+      tap_data(64'h0, 12, seen);
+      begin
+        @(negedge drive_tck);
+        #(2.5 * TCK_PERIOD - offset);
+        fall = $realtime;
+        pulse_rst();
+        disturbance = QUIET;
+      end
+    join
+    status = seen[11:0];
+    if (capture_dr_time - fall < offset - 0.01 || capture_dr_time - fall > offset + 0.01) begin
+      fail($sformatf("rst_n fell %0.1f ns before Capture-DR, not %0.1f ns", capture_dr_time - fall, offset));
+    end
+  endtask
+
+  // A status scan whose Capture-DR is the given rising edge of jtag_tck
+  // after rst_n rises. lead is the time from the edge before the rise.
+  task automatic status_release_trial(input real delay, input int edges, output logic [11:0] status, output real lead);
+    logic [63:0] seen;
+    longint released;
+    @(posedge drive_tck);
+    #(delay);
+    pulse_rst();
+    disturbance = QUIET;
+    released = tck_rises;
+    lead = $realtime - last_tck_rise;
+    repeat (edges - 3) @(posedge drive_tck);
+    tap_data(64'h0, 12, seen);
+    status = seen[11:0];
+    if (capture_dr_edge - released != edges) begin
+      fail($sformatf("Capture-DR came at edge %0d after rst_n rose, not %0d", capture_dr_edge - released, edges));
+    end
+  endtask
+
+  function automatic void check_aborted_status(input logic [11:0] status, input string where);
+    if (status !== 12'h00B && status !== 12'h001) begin
+      fail($sformatf("%s: MBIST_STATUS %b%s, expected request, done and aborted, or request alone",
+                     where, status, status[2] === 1'b1 ? " shows pass" : ""));
+    end
+  endfunction
+
+  // The request stays high throughout, so every rst_n ends in another
+  // aborted answer and no test runs.
+  task automatic run_status_reset();
+    logic [11:0] status;
+    logic [63:0] seen;
+    int held = 0;
+    int dropped = 0;
+    int first_edge = 0;
+    int earliest = 0;
+    int latest = 0;
+    real lead = 0.0;
+
+    start_up();
+    tap_leave_reset();
+
+    // Aborted answer
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(64'h1, 1, seen);
+    tap_instruction(IR_MBIST_STATUS);
+    pulse_rst();
+    disturbance = QUIET;
+    mbist_wait(1'b1, 5.0, status);
+    if (status !== 12'h00B) fail($sformatf("MBIST_STATUS %b after rst_n with the request high, expected request, done and aborted", status));
+
+    // rst_n ahead of Capture-DR with the answer shown, up to the falling
+    // edge at which the scan leaves Run-Test/Idle
+    for (int step = 0; step < 50; step++) begin
+      real offset = 1.0 + 2.0 * real'(step);
+      status_reset_trial(offset, status);
+      check_aborted_status(status, $sformatf("rst_n %0.0f ns before Capture-DR", offset));
+      if (status === 12'h00B) held++;
+      if (status === 12'h001) dropped++;
+      mbist_status(status);
+      if (status !== 12'h00B) begin
+        fail($sformatf("MBIST_STATUS %b in the scan after rst_n %0.0f ns before Capture-DR, expected request, done and aborted", status, offset));
+      end
+    end
+    $display("MBIST_STATUS under rst_n: %0d reads kept the aborted answer, %0d showed the request alone", held, dropped);
+
+    // Edges from rst_n rising to the first capture that shows done, with
+    // the rise at eight points of the jtag_tck period
+    for (int phase = 0; phase < 8; phase++) begin
+      real delay = 1.3 + 5.0 * real'(phase);
+      first_edge = 0;
+      for (int edges = 4; edges <= 16 && first_edge == 0; edges++) begin
+        status_release_trial(delay, edges, status, lead);
+        check_aborted_status(status, $sformatf("capture at edge %0d after rst_n rose", edges));
+        if (status[1] === 1'b1) first_edge = edges;
+      end
+      if (first_edge == 0) fail($sformatf("no done within 16 jtag_tck edges of rst_n rising %0.1f ns after an edge", lead));
+      else $display("aborted answer: done first captured at jtag_tck edge %0d after rst_n rose %0.1f ns after an edge", first_edge, lead);
+      if (earliest == 0 || first_edge < earliest) earliest = first_edge;
+      if (first_edge > latest) latest = first_edge;
+    end
+    $display("aborted answer: done first captured %0d to %0d jtag_tck edges after rst_n rose", earliest, latest);
+
+    mbist_request(1'b0);
+    mbist_wait(1'b0, 5.0, status);
+    if (status !== 12'h000) fail($sformatf("MBIST_STATUS %b after the request fell", status));
+  endtask
+
+  //--------------------------------------------------------------------------
   // MBIST against faulty macros
 
   // The faults are applied by gregale_tb_faults, which the fault bench
@@ -2084,6 +2202,25 @@ module gregale_tb;
   //--------------------------------------------------------------------------
   // Main
 
+  function automatic real run_budget(input string name);
+    case (name)
+      "workload": return 3.0e6;
+      "saturate": return 4.0e5;
+      "mbist": return 3.0e6;
+      "mbist_fault": return 2.0e6;
+      "reset": return 1.0e6;
+      "flush": return 1.2e7;
+      "scrub_clear": return 1.5e6;
+      "scrub_worst": return 1.4e6;
+      "overflow_stop": return 6.0e5;
+      "status_reset": return 4.0e5;
+      default: return 1.0e6;
+    endcase
+  endfunction
+
+  string runs [$];
+  string run_list = "";
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
@@ -2093,18 +2230,16 @@ module gregale_tb;
     collision_model = $test$plusargs("collisions");
     reset_all();
 
-    case (test_name)
-      "workload": watchdog_ns = 3.0e6;
-      "saturate": watchdog_ns = 4.0e5;
-      "mbist": watchdog_ns = 3.0e6;
-      "mbist_fault": watchdog_ns = 2.0e6;
-      "reset": watchdog_ns = 1.0e6;
-      "flush": watchdog_ns = 1.2e7;
-      "scrub_clear": watchdog_ns = 1.5e6;
-      "scrub_worst": watchdog_ns = 1.4e6;
-      "overflow_stop": watchdog_ns = 6.0e5;
-      default: watchdog_ns = 1.0e6;
-    endcase
+    // Runs separated by commas follow each other in one simulation
+    run_list = test_name;
+    for (int start = 0, stop = 0; stop <= run_list.len(); stop++) begin
+      if (stop == run_list.len() || run_list[stop] == ",") begin
+        runs.push_back(run_list.substr(start, stop - 1));
+        start = stop + 1;
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (runs[i]) watchdog_ns += run_budget(runs[i]);
 
     fork
       core_clock_loop();
@@ -2118,25 +2253,30 @@ module gregale_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": run_vectors("workload", 1'b1);
-      "config": run_vectors("config", 1'b0);
-      "neighbours": run_vectors("neighbours", 1'b0);
-      "time": run_vectors("time", 1'b0);
-      "random": run_vectors("random", 1'b0);
-      "scrub": run_vectors("scrub", 1'b0);
-      "scrub_clear": run_scrub_clear();
-      "scrub_worst": run_scrub_worst();
-      "scrub_config": run_scrub_config();
-      "saturate": run_saturate();
-      "overflow_stop": run_overflow_stop();
-      "flush": run_flush();
-      "reset": run_reset();
-      "tap": run_tap();
-      "mbist": run_mbist();
-      "mbist_fault": run_mbist_fault();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (runs[i]) begin
+      test_name = runs[i];
+      case (test_name)
+        "workload": run_vectors("workload", 1'b1);
+        "config": run_vectors("config", 1'b0);
+        "neighbours": run_vectors("neighbours", 1'b0);
+        "time": run_vectors("time", 1'b0);
+        "random": run_vectors("random", 1'b0);
+        "scrub": run_vectors("scrub", 1'b0);
+        "scrub_clear": run_scrub_clear();
+        "scrub_worst": run_scrub_worst();
+        "scrub_config": run_scrub_config();
+        "saturate": run_saturate();
+        "overflow_stop": run_overflow_stop();
+        "flush": run_flush();
+        "reset": run_reset();
+        "tap": run_tap();
+        "mbist": run_mbist();
+        "mbist_fault": run_mbist_fault();
+        "status_reset": run_status_reset();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    test_name = run_list;
 
     if (!vector_mode || shadow) settle_stream();
     if (!vector_mode) $display("classes seen: %0d signal, %0d afterpulse, %0d crosstalk", classes_seen[0], classes_seen[1], classes_seen[2]);
