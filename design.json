@@ -65,10 +65,10 @@
       "+test=neighbours",
       "+test=time",
       "+test=random",
-      "+test=reset",
+      "+test=reset,scrub_reset",
       "+test=mbist",
       "+test=tap",
-      "+test=flush",
+      "+test=flush,scrub_late",
       "+test=scrub",
       "+test=overflow_stop"
     ]

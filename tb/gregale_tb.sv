@@ -84,8 +84,10 @@ module gregale_tb;
     .jtag_trst_n(jtag_trst_n)
   );
 
-  // Run settings
+  // Run settings. A run names one test, or several separated by commas.
+  string run_name = "";
   string test_name = "";
+  string tests [$];
   string case_folder = "tests/cases";
   real core_period = 8.695;
   real ev_period = 10.0;
@@ -126,7 +128,7 @@ module gregale_tb;
     errors++;
     $display("ERROR at %0.1f ns (%s): %s", $realtime, test_name, message);
     if (errors >= ERROR_LIMIT) begin
-      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in run %s", errors, run_name);
       $finish;
     end
   endfunction
@@ -394,6 +396,7 @@ module gregale_tb;
   // Input bus: driven 2 ns after ev_clk rises, captured at the next rising edge
 
   logic [29:0] special [$];
+  longint sensor_offset = 0;
   event special_sent;
   int special_spacing = 0;
   int special_wait = 0;
@@ -520,7 +523,7 @@ module gregale_tb;
         end
       end else if (special.size() > 0 && special_wait == 0) begin
         logic [29:0] word = special.pop_front();
-        longint stamp = ev_cycle + 1 - longint'(word[15:0]);
+        longint stamp = ev_cycle + 1 + sensor_offset - longint'(word[15:0]);
         if (!word[29]) word[15:0] = stamp[15:0];
         send(word, stamp);
         special_wait = special_spacing;
@@ -536,7 +539,8 @@ module gregale_tb;
     end
   endtask
 
-  // An event from the special queue carries its capture cycle, less a lag
+  // An event from the special queue carries the sensor's count at its
+  // capture, less a lag. The sensor counts ev_clk cycles from sensor_offset.
   task automatic event_word(input int row, input int column, input int lag);
     special.push_back({1'b0, 7'(row), 6'(column), 16'(lag)});
   endtask
@@ -551,6 +555,23 @@ module gregale_tb;
 
   task automatic wait_special();
     while (special.size() > 0) @(posedge drive_ev_clk);
+  endtask
+
+  // Returns at the edge after which the next special word is driven, so
+  // that the word is captured in the given ev_clk cycle
+  task automatic until_capture(input longint cycle);
+    while (ev_cycle + 1 < cycle) @(posedge drive_ev_clk);
+  endtask
+
+  // ev_clk stops low after its rising edge of the given cycle, with
+  // clk_core running, and starts again after the given time
+  task automatic stop_ev_clk(input longint cycle, input real length);
+    if (ev_cycle >= cycle) fail($sformatf("ev_clk stop asked for after cycle %0d, in cycle %0d", cycle, ev_cycle));
+    while (ev_cycle < cycle) @(posedge drive_ev_clk);
+    ev_running = 1'b0;
+    @(negedge drive_ev_clk);
+    #(length);
+    ev_running = 1'b1;
   endtask
 
   // Wait until the stream has come out: the last word needs about 17 ev_clk cycles
@@ -1332,6 +1353,143 @@ module gregale_tb;
     settle_stream();
   endtask
 
+  //--------------------------------------------------------------------------
+  // Scrub against late events, clock stops and resets
+
+  // A stop of ev_clk that covers a whole scrub sweep with every slot empty
+  // (512 addresses at three clk_core cycles each, 13.4 us)
+  localparam real SWEEP_NS = 14000.0;
+
+  // Own and orthogonal kernels flat over every bin, so that an event is an
+  // afterpulse while its own entry is live and crosstalk when only an
+  // orthogonal neighbour's is
+  task automatic flat_kernels();
+    for (int j = 0; j < BINS; j++) begin
+      write_word(12'h200 + 12'(j), 16'd40);
+      write_word(12'h280 + 12'(j), 16'd20);
+    end
+    wait_special();
+  endtask
+
+  int late_probes = 0;
+
+  // An on-time event at A's pixel, then A itself exactly 1,024 ticks late,
+  // and after the gap in ev_clk cycles an on-time event B. With stop_after
+  // above zero, ev_clk stops for a sweep that many edges after B's capture.
+  // Events beside B and at B follow 90 and 100 ticks after it, and both
+  // must see B's entry. B's entry is ahead of the time base that A left by
+  // at least 1,025 ticks, and the chip's copy of it may still hold A's.
+  task automatic late_pair(input int a_row, input int a_column, input int b_row, input int b_column,
+                           input int gap, input int stop_after);
+    longint a_capture;
+    longint b_capture;
+    int side_row = b_row < ROWS - 1 ? b_row + 1 : b_row - 1;
+
+    event_word(a_row, a_column, 0);
+    event_word(a_row, a_column, 1024);
+    wait_special();
+    a_capture = last_capture_cycle;
+
+    until_capture(a_capture + gap);
+    event_word(b_row, b_column, 0);
+    wait_special();
+    b_capture = last_capture_cycle;
+    if (b_capture != a_capture + gap) fail($sformatf("B captured %0d cycles after A, not %0d", b_capture - a_capture, gap));
+    if (stop_after > 0) stop_ev_clk(b_capture + stop_after, SWEEP_NS);
+
+    until_capture(b_capture + 90);
+    event_word(side_row, b_column, 0);
+    until_capture(b_capture + 100);
+    event_word(b_row, b_column, 0);
+    wait_special();
+    late_probes++;
+  endtask
+
+  task automatic run_scrub_late();
+    localparam int SPREAD = 48;
+    longint classes_before [3];
+
+    start_up();
+    flat_kernels();
+    drain();
+    classes_before = classes_seen;
+
+    // ev_clk stopped for a sweep after B. With a gap of six cycles or more
+    // a snapshot of the time base falls between A and B, so with the stop
+    // at the edge after B's capture the core keeps one that A set back.
+    // The first pair is A and B back to back, where that takes a lucky phase.
+    late_pair(125, 0, 70, 2, 1, 1);
+    late_pair(40, 10, 40, 11, 7, 1);
+    late_pair(12, 33, 13, 33, 12, 1);
+    late_pair(127, 63, 0, 0, 9, 1);
+    late_pair(90, 20, 91, 48, 6, 2);
+    late_pair(61, 7, 61, 6, 3, 2);
+    drain();
+
+    // No stop, over many words and banks: B in A's word for every third pair
+    for (int k = 0; k < SPREAD; k++) begin
+      int row = (37 * k + 5) % ROWS;
+      int column = (23 * k + 3) % COLUMNS;
+      if (k % 3 == 0) late_pair(row, column ^ 1, row, column, 1 + k % 9, 0);
+      else late_pair((row + 64) % ROWS, (column + 17) % COLUMNS, row, column, 1 + k % 9, 0);
+    end
+    read_counters();
+    drain();
+    settle_stream();
+
+    $display("scrub_late: %0d pairs, %0d afterpulse and %0d crosstalk results", late_probes,
+             classes_seen[1] - classes_before[1], classes_seen[2] - classes_before[2]);
+    if (classes_seen[1] - classes_before[1] < late_probes || classes_seen[2] - classes_before[2] < late_probes) begin
+      fail("fewer afterpulse or crosstalk results than pairs, so the kernels did not take");
+    end
+  endtask
+
+  // rst_n alone at its minimum length, at a random phase, then an event at
+  // a random pixel and another there 100 ticks later, which must be an
+  // afterpulse. The sensor's count runs on through every reset from a
+  // random start, while the chip's time base restarts from 0, so the first
+  // entry's age against the time base before any event is arbitrary. Every
+  // other trial stops ev_clk for a sweep just after the first event's
+  // capture.
+  task automatic run_scrub_reset();
+    localparam int TRIALS = 40;
+    longint first_capture;
+    longint afterpulses_before;
+    logic [12:0] pixel;
+    int row;
+    int column;
+
+    sensor_offset = longint'($urandom_range(0, 65535));
+    start_up();
+    afterpulses_before = classes_seen[1];
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      #(real'($urandom_range(0, 99)) * ev_period / 100.0);
+      pulse_rst();
+      reset_all();
+      disturbance = QUIET;
+      wait_core(600);
+
+      for (int j = 0; j < BINS; j++) write_word(12'h200 + 12'(j), 16'd40);
+      pixel = random_pixel();
+      row = int'(pixel / COLUMNS);
+      column = int'(pixel % COLUMNS);
+      event_word(row, column, 0);
+      wait_special();
+      first_capture = last_capture_cycle;
+      if (trial % 2 == 0) stop_ev_clk(first_capture + 1, SWEEP_NS);
+
+      until_capture(first_capture + 100);
+      event_word(row, column, 0);
+      drain();
+      settle_stream();
+    end
+
+    $display("scrub_reset: %0d resets, %0d afterpulse results", TRIALS, classes_seen[1] - afterpulses_before);
+    if (classes_seen[1] - afterpulses_before < TRIALS) fail("fewer afterpulse results than resets, so the kernel did not take");
+    sensor_offset = 0;
+  endtask
+
   // One word on its way from the pins to the output, cut by rst_n
   task automatic reset_sweep(input real offset);
     event_word(64, 31, 0);
@@ -2084,40 +2242,10 @@ module gregale_tb;
   //--------------------------------------------------------------------------
   // Main
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
-    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
-    if (!$value$plusargs("scrub_bound=%d", scrub_bound)) scrub_bound = SCRUB_BOUND;
-    shadow = $test$plusargs("shadow");
-    collision_model = $test$plusargs("collisions");
-    reset_all();
-
-    case (test_name)
-      "workload": watchdog_ns = 3.0e6;
-      "saturate": watchdog_ns = 4.0e5;
-      "mbist": watchdog_ns = 3.0e6;
-      "mbist_fault": watchdog_ns = 2.0e6;
-      "reset": watchdog_ns = 1.0e6;
-      "flush": watchdog_ns = 1.2e7;
-      "scrub_clear": watchdog_ns = 1.5e6;
-      "scrub_worst": watchdog_ns = 1.4e6;
-      "overflow_stop": watchdog_ns = 6.0e5;
-      default: watchdog_ns = 1.0e6;
-    endcase
-
-    fork
-      core_clock_loop();
-      ev_clock_loop();
-      tck_loop();
-      drive_loop();
-      begin
-        while ($realtime < watchdog_ns) #10000;
-        $display("BENCH FAIL: watchdog at %0.1f ns in run %s", $realtime, test_name);
-        $finish;
-      end
-    join_none
-
+  // Each test starts from its own power-on. A vector run leaves the bench
+  // in vector mode, so it can only end a run.
+  task automatic run_test();
+    if (vector_mode) fail($sformatf("%s follows a vector run", test_name));
     case (test_name)
       "workload": run_vectors("workload", 1'b1);
       "config": run_vectors("config", 1'b0);
@@ -2128,6 +2256,8 @@ module gregale_tb;
       "scrub_clear": run_scrub_clear();
       "scrub_worst": run_scrub_worst();
       "scrub_config": run_scrub_config();
+      "scrub_late": run_scrub_late();
+      "scrub_reset": run_scrub_reset();
       "saturate": run_saturate();
       "overflow_stop": run_overflow_stop();
       "flush": run_flush();
@@ -2137,19 +2267,81 @@ module gregale_tb;
       "mbist_fault": run_mbist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-
     if (!vector_mode || shadow) settle_stream();
+  endtask
+
+  function automatic void split_run();
+    int start = 0;
+    for (int k = 0; k <= run_name.len(); k++) begin
+      if (k == run_name.len() || run_name.getc(k) == ",") begin
+        tests.push_back(run_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit in_run(input string name);
+    foreach (tests[k]) if (tests[k] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic real watchdog_budget(input string name);
+    case (name)
+      "workload": return 3.0e6;
+      "saturate": return 4.0e5;
+      "mbist": return 3.0e6;
+      "mbist_fault": return 2.0e6;
+      "reset": return 1.0e6;
+      "flush": return 1.2e7;
+      "scrub_clear": return 1.5e6;
+      "scrub_worst": return 1.4e6;
+      "overflow_stop": return 6.0e5;
+      "scrub_late": return 4.0e5;
+      "scrub_reset": return 9.0e5;
+      default: return 1.0e6;
+    endcase
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("scrub_bound=%d", scrub_bound)) scrub_bound = SCRUB_BOUND;
+    shadow = $test$plusargs("shadow");
+    collision_model = $test$plusargs("collisions");
+    reset_all();
+    split_run();
+    watchdog_ns = 0.0;
+    foreach (tests[k]) watchdog_ns += watchdog_budget(tests[k]);
+
+    fork
+      core_clock_loop();
+      ev_clock_loop();
+      tck_loop();
+      drive_loop();
+      begin
+        while ($realtime < watchdog_ns) #10000;
+        $display("BENCH FAIL: watchdog at %0.1f ns in run %s, test %s", $realtime, run_name, test_name);
+        $finish;
+      end
+    join_none
+
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      run_test();
+    end
+
     if (!vector_mode) $display("classes seen: %0d signal, %0d afterpulse, %0d crosstalk", classes_seen[0], classes_seen[1], classes_seen[2]);
-    if (test_name == "mbist") $display("MBIST answers: %0d aborted, %0d completed under resets, %0d requests never seen", mbist_aborts, mbist_passes, mbist_untouched);
-    if (test_name == "mbist_fault") $display("MBIST faults: %0d of 8 reported in their own macro alone", faults_found);
+    if (in_run("mbist")) $display("MBIST answers: %0d aborted, %0d completed under resets, %0d requests never seen", mbist_aborts, mbist_passes, mbist_untouched);
+    if (in_run("mbist_fault")) $display("MBIST faults: %0d of 8 reported in their own macro alone", faults_found);
     if (collision_model) begin
       $display("map words read and written at one edge: %0d", collisions);
       if (collision_probes != 8) fail($sformatf("%0d of 8 macro models hold a collision probe (gregale_tb_collisions, bound in by the collision bench)", collision_probes));
       else if (collisions == 0) fail("no map word was read and written at one edge, so the collision model was never used");
     end
-    $display("%s: %0d output words, %0d gaps holding %0d lost words, %0.0f ns simulated", test_name, out_count, gaps, lost_words, $realtime);
+    $display("%s: %0d output words, %0d gaps holding %0d lost words, %0.0f ns simulated", run_name, out_count, gaps, lost_words, $realtime);
     if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    else $display("BENCH FAIL: %0d errors in run %s", errors, run_name);
     $finish;
   end
 
