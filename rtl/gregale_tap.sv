@@ -49,11 +49,10 @@ module gregale_tap (
   logic        status_top;
   logic        single_top;
   logic [11:0] status;
-  logic        done_sync;
-  logic [2:0]  done_seen;
+  logic [9:0]  result_async;
+  logic [9:0]  result;
+  logic [9:0]  result_last;
   logic        done;
-  logic        held_aborted;
-  logic [7:0]  held_fail;
   logic        select_idcode;
   logic        select_ctrl;
   logic        select_status;
@@ -135,40 +134,37 @@ module gregale_tap (
   assign select_status = instruction == IR_MBIST_STATUS;
 
   // MBIST status
-  // aborted and fail are held here at the edge after the synchronised done
-  // rises, so that no bit from the core reaches the capture flops. A core
-  // reset clears done, aborted and fail at once, and the held bits are good
-  // only if done was still high after they were taken. So the status shows
-  // done once the synchronised done has been high at four edges in a row,
-  // the last of them sampled after the hold.
-  gregale_sync u_done_sync (
-    .clk(jtag_tck),
-    .rst_n(jtag_trst_n),
-    .d(mbist_done_async),
-    .q(done_sync)
-  );
+  // done, aborted and fail each cross through a synchroniser of their own.
+  // The core changes them only together, when it answers or when a reset
+  // clears all three, but the synchronisers can split such a change over two
+  // edges. So done shows only at an edge where no synchronised bit changed,
+  // and a capture never holds a mix of old and new bits.
+  assign result_async = {mbist_fail, mbist_aborted, mbist_done_async};
+
+  for (genvar i = 0; i < 10; i++) begin : g_result_sync
+    gregale_sync u_sync (
+      .clk(jtag_tck),
+      .rst_n(jtag_trst_n),
+      .d(result_async[i]),
+      .q(result[i])
+    );
+  end
 
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
-      done_seen <= 3'd0;
-      held_aborted <= 1'b0;
-      held_fail <= 8'd0;
+      result_last <= 10'd0;
     end else begin
-      done_seen <= {done_seen[1:0], done_sync};
-      if (done_sync && !done_seen[0]) begin
-        held_aborted <= mbist_aborted;
-        held_fail <= mbist_fail;
-      end
+      result_last <= result;
     end
   end
 
-  assign done = done_sync & (&done_seen);
+  assign done = result[0] & (result == result_last);
 
   assign status[0] = mbist_request;
   assign status[1] = done;
-  assign status[2] = done & ~held_aborted & ~|held_fail;
-  assign status[3] = done & held_aborted;
-  assign status[11:4] = {8{done}} & held_fail;
+  assign status[2] = done & ~result[1] & ~|result[9:2];
+  assign status[3] = done & result[1];
+  assign status[11:4] = {8{done}} & result[9:2];
 
   // Data registers
   // The selected register takes TDI at its own top bit.

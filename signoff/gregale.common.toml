@@ -97,8 +97,8 @@ from = ["u_core.u_rx.u_fifo.write_gray", "u_core.u_rx.u_fifo.write_binary[4]",
         "u_core.u_out_fifo.read_gray", "u_core.u_out_fifo.read_binary[5]",
         "u_core.u_rx.overflow_gray", "u_core.u_rx.g_overflow_sync[*].u_sync.d",
         "u_core.u_rx.time_request", "u_core.u_rx.time_acknowledge",
-        "u_core.u_tap.mbist_request", "u_core.u_mbist.done"]
-reason = "FIFO pointers and the overflow count in Gray code (a pointer's top bit is its binary and Gray bit alike), the time-base request and acknowledge toggles, and the MBIST request and done levels, each into a two-flop synchroniser"
+        "u_core.u_tap.mbist_request", "u_core.u_mbist.done", "u_core.u_mbist.aborted", "u_core.u_mbist.fail"]
+reason = "FIFO pointers and the overflow count in Gray code (a pointer's top bit is its binary and Gray bit alike), the time-base request and acknowledge toggles, the MBIST request level, and the MBIST result (done, aborted, fail), each into a two-flop synchroniser; the result's bits change only together, and the TAP shows them only at an edge where none of its synchronised copies changed"
 
 [[crossing]]
 scheme = "reset"
@@ -125,12 +125,6 @@ scheme = "qualified"
 from = ["u_core.u_rx.time_snapshot", "u_core.u_rx.time_snapshot_loaded"]
 to = ["u_core.u_rx.core_time", "u_core.u_rx.core_time_loaded"]
 reason = "the time-base snapshot and its loaded flag are held while their request toggle crosses, and the core loads them on the synchronised toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_mbist.aborted", "u_core.u_mbist.fail"]
-to = ["u_core.u_tap.held_aborted", "u_core.u_tap.held_fail"]
-reason = "the MBIST result is steady from before done rises until a reset clears it together with done; the TAP holds it one edge after its synchronised done rises and shows it only once done is still high two edges after the hold"
 
 [[crossing]]
 scheme = "other"
