@@ -1465,8 +1465,13 @@ module gregale_tb;
     int row;
     int column;
 
-    sensor_offset = longint'($urandom_range(0, 65535));
     start_up();
+
+    // The sensor's count starts where the copy of a time base that restarted
+    // at reset would take the early trials' first entries for aged ones: a
+    // first event comes about 520 ticks after the release, and an entry 1,057
+    // to 14,336 ticks ahead of the copy lies in the clear window.
+    sensor_offset = longint'(2000 + $urandom_range(0, 1000)) - ev_cycle - 520;
     afterpulses_before = classes_seen[1];
 
     for (int trial = 0; trial < TRIALS; trial++) begin
@@ -1480,10 +1485,16 @@ module gregale_tb;
       pixel = random_pixel();
       row = int'(pixel / COLUMNS);
       column = int'(pixel % COLUMNS);
+      wait_ev(trial % 8);
       event_word(row, column, 0);
       wait_special();
       first_capture = last_capture_cycle;
-      if (trial % 2 == 0) stop_ev_clk(first_capture + 1, SWEEP_NS);
+      // Three trials in four stop ev_clk, one or two edges after the
+      // capture: before the time base takes the event's timestamp, or just
+      // after it, while a snapshot taken before it may still be on its way
+      // to the core.
+      if (trial % 4 == 0) stop_ev_clk(first_capture + 1, SWEEP_NS);
+      if (trial % 4 == 1 || trial % 4 == 2) stop_ev_clk(first_capture + 2, SWEEP_NS);
 
       until_capture(first_capture + 100);
       event_word(row, column, 0);
