@@ -3,8 +3,9 @@ Design review
 
 The design review of the plan was made before design work, against the
 requirements alone, and reported findings 1 to 13; five more cases (S1 to
-S5) were raised against the plan later, and E1 to E3 against release
-1.1's change. The table gives each failing
+S5) were raised against the plan later, E1 to E3 against release 1.1's
+change, and R1 and R2 against the RTL of releases 1.0 and 1.1, which
+release 1.2 repairs. The table gives each failing
 case, its severity, the fix now in the design, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``); the
 bench and its vectors are described in ``tb/`` and ``tests/cases/``.
@@ -41,10 +42,11 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        scrub clears a fresh entry; a Gray-coded time base can tear.
      - serious
      - The time base crosses whole under a request and acknowledge
-       handshake; the scrub clears only ages 18,432 to 31,743.
+       handshake; the scrub clears only ages 18,432 to 31,711 (see R1).
      - Bench ``test=time`` (disorder within 1,024 ticks, idle gap across
-       2^14); sign-off ``crossings`` (14 of 14 in runs ``signoff-1``,
-       ``signoff-8`` and ``signoff-9``)
+       2^14) and ``test=scrub_late``; sign-off ``crossings`` (14 of 14 in
+       runs ``signoff-1``, ``signoff-8`` and ``signoff-9``, before R1
+       added the time base's flag to the crossing)
    * - 4
      - MBIST entry raises the BIST enable while events still access the
        macros; at exit the map holds March data as live entries.
@@ -164,13 +166,13 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        after a complete visit. Only an empty slot withholds, and the clear
        window starts at 18,432 ticks (both RTL changes for this case;
        the specification, Scrub, derives the bound: no entry lives past
-       28,810 ticks at full rate).
+       29,837 ticks at full rate, 28,813 with every timestamp on time).
      - Murphi model ``scrub_rate.m`` (the RTL's rule behind a fixed-rate
        input and a FIFO: at most three empty slots per address, a stale
        entry cleared within 3 x (addresses + 1) of them, both exact; no
        FIFO overflow). Bench ``test=scrub_worst`` under the collision
        model: the worst stream at full rate for 66,096 ticks, oldest
-       cleared age 28,701 ticks against the bound of 28,810; it kills the
+       cleared age 28,701 ticks against the bound of 28,813; it kills the
        withheld-pop mutant (94). Bench ``test=scrub`` (busy pixel beside a
        quiet one across 2^15 ticks)
    * - S2
@@ -255,9 +257,47 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        moved; ``drc``, ``lvs`` and ``slack`` on the ECO (each passed in
        sign-off runs ``signoff-12`` and ``signoff-14``, the latter in the
        release run ``release-4``)
+   * - R1
+     - A timestamp exactly 1,024 ticks late sets the time base back, and
+       the core's copy can hold it while the next on-time event's entry,
+       1,025 ticks ahead, is already written. Against the copy that entry
+       is 31,743 ticks old, inside the old clear window, so the scrub
+       clears a live entry, at once if ``ev_clk`` stops there. After
+       ``rst_n`` the time base restarts from 0 while the sensor's count
+       does not, and the first entries can look old in the same way.
+     - serious
+     - The window's top is 31,711, which leaves 1,056 ticks for entries
+       ahead of the copy against the 1,037 that late events and the
+       copy's lag can give, and the scrub clears nothing after a reset
+       until an event has loaded the time base (a flag that crosses with
+       the snapshot). The specification, Scrub, derives both and the
+       lowest clock ratio, 1.128.
+     - Bench ``test=scrub_late`` (late events, with and without an
+       ``ev_clk`` stop of 14 us) and ``test=scrub_reset`` (the first
+       events after 40 resets, most with such a stop), each failing on
+       release 1.1's RTL and passing on release 1.2's. The runs without a
+       stop never failed on release 1.1's RTL, since the scrub must reach
+       the word in a window of a few cycles, and guard only the repair.
+       Sign-off ``crossings`` and ``gatesim`` on release 1.2's layout
+       (not yet run)
+   * - R2
+     - ``rst_n`` that falls in the two ``jtag_tck`` periods before the
+       capture of ``MBIST_STATUS`` clears the core's ``aborted`` and fail
+       bits while the TAP's synchronised ``done`` is still high, so the
+       status reads pass for a test that never ran, or that failed, and
+       bits that change asynchronously reach the capture flops.
+     - serious
+     - ``done``, ``aborted`` and the fail bits each cross through a
+       synchroniser of their own, and the TAP shows ``done`` only at an
+       edge where none of them changed, so a capture holds either the old
+       answer or none.
+     - Bench ``test=status_reset`` (``rst_n`` at 50 offsets up to 99 ns
+       before the capture), failing on release 1.1's RTL and passing on
+       release 1.2's; sign-off ``crossings`` and ``gatesim`` on release
+       1.2's layout (not yet run)
 
 The review also found no fault in the bank and address mapping, the
 six-bank window, forwarding for events one, two and three slots apart,
-output order and rate, the 10-cycle latency, the 512-cycle map clear, the
+output order and rate, the 10-cycle latency, the map clear, the
 macro read path, the resolve loop, the kernel lookups, input-bus hold,
 scan shift at 25 MHz and the scrub interval.

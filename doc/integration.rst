@@ -118,17 +118,19 @@ window at the pads at every corner (``pad_timing_report.txt``).
 Clocks
 ------
 
-``clk_core`` runs at 115 MHz from a clock source on the module. It must be
-free-running whenever ``ev_clk`` runs, and at least as fast as ``ev_clk``
-(15% faster at the nominal rates), or the input FIFO overflows and the
-scrub gets no idle slots. ``ev_clk`` comes from the sensor with its bus.
-The three pad clocks are asynchronous to each other, so no phase relation
-between them is needed.
+``clk_core`` comes from a clock source on the module and must be
+free-running whenever ``ev_clk`` runs. ``clk_core`` runs at 115 MHz at
+most and at least 1.128 times ``ev_clk``, and ``ev_clk`` at 100 MHz at
+most. Below that ratio the scrub can fall behind a full-rate stream, and
+an entry can then alias (the specification derives the ratio, under
+Scrub). ``ev_clk`` comes from the sensor with its bus. The three pad
+clocks are asynchronous to each other, so no phase relation between them
+is needed.
 
-``ev_clk`` may stop between bursts, but after the last word it must keep
-running for at least 32 more cycles, with ``clk_core`` running, or the
-last results stay in the output FIFO until it starts again. ``jtag_tck``
-runs at 25 MHz at most and may stop at any time between TAP accesses.
+``ev_clk`` may stop between bursts, with the number of edges after the
+last word that the interface gives (Stopping the event clock).
+``jtag_tck`` runs at 25 MHz at most and may stop at any time between TAP
+accesses.
 
 Reset
 -----
@@ -154,7 +156,7 @@ the TAP alone.
 
 At power-up, hold both resets low until the supplies and both functional
 clocks are stable, then release them. After ``rst_n`` rises the core
-clears the last-timestamp map, which takes 512 core cycles (4.5 us).
+clears the last-timestamp map, which takes 513 core cycles (4.5 us).
 Words that arrive meanwhile are discarded and counted in
 ``DISCARD_COUNT``, so the host should wait at least 5 us, or read
 ``DISCARD_COUNT`` to see whether anything was lost. It then programs the
@@ -207,12 +209,18 @@ The IDCODE's version field (bits 31:28) gives the release:
    * - 1.1
      - 0x3A7CE0F1
      - 0x3
+   * - 1.2
+     - 0x4A7CE0F1
+     - 0x4
 
-The part number and manufacturer fields are the same in both. A board
-test that goes from Test-Logic-Reset through Run-Test/Idle to Shift-DR and
-shifts 32 bits reads the IDCODE least significant bit first, starting with
-a 1. Release 1.1 differs from 1.0 only in ``OVERFLOW_COUNT``, which stops
-at 0xFFFF rather than wrapping.
+The part number and manufacturer fields are the same in every release. A
+board test that goes from Test-Logic-Reset through Run-Test/Idle to
+Shift-DR and shifts 32 bits reads the IDCODE least significant bit first,
+starting with a 1. Release 1.1 changes ``OVERFLOW_COUNT``, which stops at
+0xFFFF rather than wrapping, and the IDCODE. Release 1.2 also changes the
+scrub, which in earlier releases could clear a live entry after a late
+event or a reset, and ``MBIST_STATUS``, which in earlier releases could
+read pass when ``rst_n`` fell just before its capture.
 
 MBIST
 -----
@@ -222,8 +230,8 @@ The host starts it and reads the result over JTAG:
 
 1. Load ``MBIST_CTRL`` and shift in 1.
 2. Load ``MBIST_STATUS`` and scan it, every few microseconds, until
-   ``done`` is set. The test takes 10,240 core cycles and the map clear
-   after it 512 more, 10,752 in all, which is 93.5 us at 115 MHz.
+   ``done`` is set. The test and the map clear after it take about
+   93.6 us at 115 MHz (the interface gives the cycle counts, under MBIST).
 3. Read ``pass``, ``aborted`` and the eight fail bits from that scan.
 4. Load ``MBIST_CTRL``, shift in 0, and wait for ``done`` to fall.
 
@@ -416,6 +424,10 @@ report says what else Icarus could not annotate.
 
 Run figures
 -----------
+
+Release 1.2 is a new layout of the repaired RTL, and its sign-off has not
+run yet. Until it has, the figures below are those of releases 1.0 and
+1.1, whose floorplan, pads and power grid release 1.2 keeps.
 
 Every figure below comes from release 1.0's release run ``release-3``
 (``make signoff`` without ``--record`` in a clean clone of commit

@@ -120,12 +120,11 @@ The sensor presents one word on each rising edge of ``ev_clk`` at which
 
 So an event word carries row in 28:22 and column in 21:16, and a
 configuration word carries its register address in 27:16. The timestamp
-counts ``ev_clk`` cycles and wraps at 2^16.
-
-The sensor must keep its timestamps in order to within 1,024 ticks: an
-event's timestamp is never more than 1,024 ticks older than that of any
-event that arrived before it (exactly 1,024 is allowed). Beyond that limit
-an event can see a stale neighbour entry as fresh.
+counts ``ev_clk`` cycles and wraps at 2^16, so it stands still while
+``ev_clk`` is stopped. An event's timestamp is never ahead of the sensor's
+count at the edge that carries it, and at most 1,024 ticks behind it
+(exactly 1,024 is allowed). Beyond that limit an event can see a stale
+neighbour entry as fresh.
 
 True time, which decides whether an entry is stale, is the time base's
 count: the latest event's timestamp plus the ``ev_clk`` cycles since that
@@ -193,13 +192,15 @@ before this event's write, so it holds the previous event at the same
 pixel.
 
 The array never sees an entry older than 2^15 ticks, because the scrub
-clears entries aged 18,432 to 31,743 ticks against the core's time base.
-Seen from the pins, an entry is therefore empty whenever its true age is
-2^14 ticks or more, or negative, and only then is the modular difference
-used. This holds for any stream that an ``ev_clk`` of 100 MHz can deliver
-to a 115 MHz core: one slot in 7.7 is then empty, and no entry lives past
-28,810 ticks (the specification derives the bound, under Scrub). The
-scrub is invisible at the pins.
+clears entries aged 18,432 to 31,711 ticks against the core's copy of the
+time base, and clears nothing after a reset until an event has loaded the
+time base. Seen from the pins, an entry is therefore empty whenever its
+true age is 2^14 ticks or more, or negative, and only then is the modular
+difference used. This holds for any stream within the clock limits of the
+integration notes (Clocks), late events, resets and ``ev_clk`` stops
+included: no entry lives past 29,837 ticks of true age (the specification
+derives the bound and the clock ratio, under Scrub). The scrub is
+invisible at the pins.
 
 Window positions are numbered 0 to 8 as below, with the event at (r, c);
 ``up`` is row r-1.
@@ -502,8 +503,8 @@ Where requests meet
      - Stays at 0xFFFF.
    * - Input FIFO full
      - The word at the pins is lost and ``OVERFLOW_COUNT`` counts it, up to
-       0xFFFF from release 1.1. With ``ev_clk`` at most as fast as
-       ``clk_core`` the FIFO never fills.
+       0xFFFF. Within the clock limits of the integration notes the FIFO
+       never fills.
    * - Output FIFO full
      - Cannot happen: 16 input entries plus 10 pipeline slots fit in its
        32 entries, and it drains at one word per ``ev_clk`` cycle.
@@ -534,20 +535,23 @@ two-flop synchroniser in each of the ``clk_core`` and ``ev_clk`` domains.
        that it had already accepted.
 
 While the ``ev_clk`` side is in reset, words at the pins are ignored and
-not counted. After release the core clears all 4,096 map words in 512
-cycles. Words that arrive meanwhile are popped from the FIFO and
-discarded, counted in ``DISCARD_COUNT``; configuration words are
-discarded too. The first word popped after the clear is processed
-normally. At the output, ``out_valid`` is low throughout reset and the
-output FIFO is empty after it.
+not counted. Each side leaves reset at the second or third edge of its
+own clock after ``rst_n`` rises, and the input capture ignores the words
+at those edges. The map clear then takes 513 ``clk_core`` cycles: every
+word popped in them is discarded, and the first word popped after them is
+processed. Discarded words are counted in ``DISCARD_COUNT``;
+configuration words are discarded too. At the output, ``out_valid`` is
+low throughout reset and the output FIFO is empty after it.
 
 Stopping the event clock
 ------------------------
 
 A word needs about 17 ``ev_clk`` cycles from the pins to the output pins.
-After the last word, ``ev_clk`` must run for at least 32 more cycles,
-with ``clk_core`` running, before it stops; otherwise the last results
-stay in the output FIFO until it starts again.
+After the edge that captures the last word, ``ev_clk`` must give at least
+32 more rising edges, with ``clk_core`` running, before it stops; the
+host samples the last result at the 32nd of them at the latest.
+Otherwise the last results stay in the output FIFO until ``ev_clk``
+starts again. A stop costs nothing else: the map keeps every entry.
 
 MBIST
 -----
@@ -562,7 +566,10 @@ pass runs the elements up-w0, up-(r0, w1), up-(r1, w0), down-(r0, w1),
 down-(r1, w0), up-r0 with all-zero and all-one words, 5,120 cycles, so
 the test takes 10,240 cycles (89 us at 115 MHz), plus the map clear.
 It then clears the map, still discarding, and resumes normal popping. The
-result is one fail bit per macro.
+result is one fail bit per macro. The first word discarded is the one
+popped at the fourth or fifth ``clk_core`` edge after the Update-DR edge
+that raises the request; the core discards 10,761 pops in a row and
+raises ``done`` at the next edge.
 
 The request crosses as a four-phase handshake: the TAP raises ``request``,
 the core answers ``done`` with the result when the test and the map clear
@@ -570,15 +577,19 @@ are over, the TAP lowers ``request`` and the core lowers ``done``. A
 request that the core has seen always runs to completion.
 
 ``rst_n`` alone aborts MBIST. If the TAP's request is high when the core
-leaves reset, the core answers ``done`` with the aborted flag and runs no
-test; only a request raised after that answer has been taken starts a
-test. ``jtag_trst_n`` alone drops the request: a test that the core has
-not yet seen never starts, and one that it has seen runs the March test
-and the map clear and ends without raising ``done``. The same holds for
-any test whose request the core sees low before the end. A request raised
-again meanwhile is a new request, so the core gives it a test of its own
-after the first one ends, and its ``done`` comes at least a full test and
-map clear (10,752 core cycles) after its Update-DR.
+leaves reset, the core answers ``done`` with the aborted flag at the fifth
+or sixth ``clk_core`` edge after ``rst_n`` rises, and runs no test;
+``MBIST_STATUS`` shows it from the third or fourth ``jtag_tck`` edge after
+that (see TAP). Only a request raised after that answer has been taken
+starts a test. A request that the core sees during the map clear after a
+reset stops that clear and starts its test at once; the clear after the
+test covers the whole map. ``jtag_trst_n`` alone drops the request: a test
+that the core has not yet seen never starts, and one that it has seen runs
+the March test and the map clear and ends without raising ``done``. The
+same holds for any test whose request the core sees low before the end. A
+request raised again meanwhile is a new request, so the core gives it a
+test of its own after the first one ends, and its ``done`` comes at least a
+full test and map clear (more than 10,761 core cycles) after its Update-DR.
 
 TAP
 ---
@@ -594,7 +605,7 @@ register. There is no boundary scan.
      - Data register
    * - 0001
      - ``IDCODE`` (selected in Test-Logic-Reset)
-     - 32 bits, 0x2A7CE0F1
+     - 32 bits, by release (integration notes, JTAG access)
    * - 1000
      - ``MBIST_CTRL``
      - 1 bit: Update-DR with 1 raises the request, with 0 lowers it
@@ -607,7 +618,16 @@ register. There is no boundary scan.
      - 1 bit, captures 0
 
 ``pass`` is 1 when ``done`` is high, the test was not aborted and no fail
-bit is set. The instruction register captures 0101. ``jtag_tdo`` is
+bit is set. The core's ``done``, ``aborted`` and fail bits each cross
+into the TAP through a two-flop synchroniser, and the TAP shows ``done``
+only at an edge where none of the synchronised bits changed since the
+edge before. The core changes them only together, when it answers and
+when ``rst_n`` clears them, so a capture never holds a mix of old and new
+bits: a reset near the capture gives the old answer or ``done`` low, never
+a pass that was not reached. ``MBIST_STATUS`` shows an answer from the
+third or fourth ``jtag_tck`` edge after the core raises ``done``, so the
+first Capture-DR that can see it is the fourth or fifth edge. The
+instruction register captures 0101. ``jtag_tdo`` is
 launched on the rising edge of ``jtag_tck``, not on the falling edge as
 IEEE 1149.1 has it, because the 16 ns output budget leaves too little of
 the half period for a falling-edge launch through the output pad. A

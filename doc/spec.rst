@@ -105,7 +105,7 @@ Entries keep 15 bits of timestamp, so an entry left alone for 2^15 ticks
 would look fresh again. The scrub uses slots with no event (idle, write,
 read or discard). It reads one address in all eight banks on port A and
 compares each entry's age with the core's copy of the time base. It clears
-entries aged 18,432 to 31,743 ticks on port B, only at an edge where that
+entries aged 18,432 to 31,711 ticks on port B, only at an edge where that
 bank's port B is free and no port-A read of the same word is sampled. It
 never clears a pixel that an event wrote at or after the scrub's read
 edge, and it drops the whole visit if its read was sampled at the edge
@@ -123,27 +123,62 @@ every fourth slot while taking only three words, and the input FIFO would
 overflow. So at most one pop is withheld per empty slot, and a withheld
 slot never withholds again.
 
-The window bounds follow from the hazards around them:
+Time base and its copy
+~~~~~~~~~~~~~~~~~~~~~~
+
+The time base in ``gregale_rx`` counts ``ev_clk`` cycles and is loaded
+with every event's timestamp, one edge after the capture. It restarts
+from 0 at reset while the sensor's count carries on, so it carries a flag
+that the first event after reset sets, and the scrub clears nothing until
+the core's copy has that flag. From then on the time base is never ahead
+of the sensor's count, since no timestamp is, and at most 1,025 ticks
+behind it: a timestamp 1,024 ticks late, loaded one edge later.
+
+The core's copy is a snapshot taken under a toggle handshake. The request
+needs at most four ``clk_core`` edges to be loaded in the core (two
+synchroniser stages, one edge of metastable settling, the load), and the
+acknowledge at most three ``ev_clk`` edges back. At the ratio below that
+is 7 ticks a round, and the copy is replaced up to 4 ``clk_core`` edges
+after the next snapshot, so it lags the time base by at most 12 ticks. It
+does not move while ``ev_clk`` is stopped, and neither does the sensor's
+count. So the copy is never ahead of the sensor's count and at most
+1,025 + 12 = 1,037 ticks behind it, and every entry in the map is at most
+1,037 ticks ahead of the copy.
+
+For example, an on-time event at pixel P stamped S, then one stamped
+S + 1 - 1,024 at the next edge, then an on-time one at P's neighbour
+stamped S + 2. The copy can hold the late event's time while the
+neighbour's entry, 1,025 ticks ahead of it, is already written, and
+``ev_clk`` may stop right there. Against the copy that entry's age is
+2^15 - 1,025 = 31,743 ticks, which the window must leave alone.
+
+Window
+~~~~~~
+
+The window bounds follow from these limits:
 
 * Entries aged 2^14 or more already count as empty, so the clear only has
-  to finish before 2^15 = 32,768 ticks.
-* The upper bound, 32,767 - 1,024 = 31,743, leaves room for timestamps that
-  arrive up to 1,024 ticks out of order, so an entry written by a late
-  event never looks old.
+  to finish before the entry aliases.
+* The upper bound, 32,767 - 1,056 = 31,711, leaves 1,056 ticks for
+  entries ahead of the copy (1,024 for late events and 32 for the copy's
+  lag and the load edge, against the 1,037 needed), so an entry written
+  by a late event or after the last snapshot never looks old.
 * The lower bound, 2^14 + 2,048 = 18,432, keeps every entry that an event
-  can still see as live. An event's timestamp is at most 1,024 ticks
-  behind the time base, and the core's copy lags the time base by less
-  than 10 ticks (one round of its handshake), which leaves 1,014 ticks
-  spare.
+  can still see as live. The copy is never ahead of the sensor's count,
+  and an event's timestamp is at most 1,024 ticks behind the count, so
+  an entry cleared at 18,432 is at least 17,408 ticks older than any
+  later event, which leaves 1,024 ticks spare.
 
 Worst case
 ~~~~~~~~~~
 
 The bound comes from the empty slots that a fixed-rate input leaves. In
-any N core cycles at most floor(20 N / 23) + 1 words arrive (100 MHz
-against 115 MHz), and the FIFO holds at most 16 at the start, so at least
-N - floor(20 N / 23) - 17 of those slots pop nothing. A withheld slot counts among them, and the
-word it leaves in the FIFO takes a later slot that would have been empty.
+any N core cycles at most floor(N / R) + 1 words arrive, where R is the
+ratio of ``clk_core`` to ``ev_clk`` (1.15, or 23 / 20, at the nominal
+rates), and the FIFO holds at most 16 at the start, so at least
+N - floor(N / R) - 17 of those slots pop nothing. A withheld slot counts
+among them, and the word it leaves in the FIFO takes a later slot that
+would have been empty.
 
 An address costs the scrub at most three empty slots. Take a stale entry
 beside a pixel that fires in nearly every slot, so that its clear is
@@ -158,50 +193,63 @@ write-back of its word. Three slots is the most: a withheld slot has no
 event ahead of it and none in F1, so nothing blocks a read or a clear in
 it.
 
-An entry that enters the window just after its address was read waits for
-the other 511 addresses and its own, then for the clear, at most
-512 x 3 + 3 = 1,539 empty slots. N - floor(20 N / 23) - 17 >= 1,539 holds
-from N = 11,922 core cycles, 103.7 us or 10,367 ticks. Adding the lag of
-the core's time base (under 10 ticks) and a tick for the read-to-clear
-pipeline, no entry lives past 18,432 + 10 + 10,367 + 1 = 28,810 ticks.
-That is 2,933 ticks inside the window's upper end, where the scrub would
-stop clearing, and 3,958 ticks short of aliasing. The FIFO bound is safe
+A visit that finds an entry below the window is followed by the next
+visit of that address and its clear within 512 x 3 + 3 = 1,539 empty
+slots. At the nominal rates N - floor(20 N / 23) - 17 >= 1,539 holds from
+N = 11,922 core cycles, 103.7 us or 10,367 ticks. At the visit before the
+clear the entry's age against the copy was under 18,432, so its true age
+was under 18,432 + 1,037. Adding the sweep and a tick for the
+read-to-clear pipeline, no entry lives past
+18,432 + 1,037 + 10,367 + 1 = 29,837 ticks. That is 1,874 ticks inside
+the window's upper end and 2,931 ticks short of aliasing. With every
+timestamp on time the time base is one tick behind the count, and the
+bound is 18,432 + 13 + 10,367 + 1 = 28,813 ticks. The FIFO bound is safe
 rather than exact: a withheld pop leaves one word, which the next empty
 slot takes back, so the FIFO holds about two words here, not 16.
 
-With the old lower bound of 24,576 the window held an entry for 7,167
-ticks, which a sweep of 10,361 ticks does not fit. A Murphi model of
-the scrub with this rule, a fixed-rate input behind a FIFO and a free
-choice of pixels checks at its smallest size that an address costs at
-most three empty slots and that a stale entry is cleared within
-3 x (addresses + 1) of them, both exactly (one less fails). The bench's
-``scrub_worst`` run drives the worst stream at full rate and fails at an
-age past 28,810 ticks, and its ``scrub_config`` run alternates events
-with configuration words at full rate, each event aimed at the word that
-the scrub reads next, and fails on any lost word.
+The same sum gives the lowest clock ratio. The sweep takes
+1,556 / (R - 1) ticks, roughly, and the bound must stay within the
+window's upper end, 31,711 ticks. That holds for R = 1.128 (13,704 core
+cycles, 12,149 ticks, a bound of 31,619) and fails for R = 1.127 (a bound
+of 31,715). So ``clk_core`` runs at 115 MHz at most and at least 1.128
+times ``ev_clk``, and ``ev_clk`` at 100 MHz at most. Outside that limit
+the scrub can fall behind, and with ``ev_clk`` as fast as ``clk_core`` a
+full-rate stream leaves no empty slot at all.
 
-The scrub needs empty slots. With ``ev_clk`` faster than ``clk_core``,
-which lies outside the specification, there are none and the scrub does
-not run.
+A Murphi model of the scrub with this rule, a fixed-rate input behind a
+FIFO and a free choice of pixels checks at its smallest size that an
+address costs at most three empty slots and that a stale entry is cleared
+within 3 x (addresses + 1) of them, both exactly (one less fails). The
+bench's ``scrub_worst`` run drives the worst stream at full rate and fails
+at an age past 28,813 ticks, and its ``scrub_config`` run alternates
+events with configuration words at full rate, each event aimed at the
+word that the scrub reads next, and fails on any lost word. Its
+``scrub_late`` run follows an event 1,024 ticks late with on-time events
+1 to 12 ticks later, in the same map word and in others, with and without
+an ``ev_clk`` stop of 14 us (longer than a sweep of idle slots), and its
+``scrub_reset`` run checks the first event after each of 40 resets, three
+in four followed by such a stop one or two edges after the capture, with
+the sensor's count set so that the early trials' first entries would look
+aged to a copy taken before them.
 
 FIFO depths
 -----------
 
-The core runs 15% faster than ``ev_clk``, so the input FIFO only holds the
-words in flight across its synchronisers (about three core cycles) and the
-word that each withheld pop leaves (one at a time). Sixteen entries
-leave room for both. Every input word gives at most one output word, and
-the output FIFO drains at one word per ``ev_clk`` cycle, so it holds at most
-the 16 input entries and 10 pipeline slots behind a stopped ``ev_clk``:
-32 entries.
+The core runs at least 12.8% faster than ``ev_clk``, so the input FIFO only
+holds the words in flight across its synchronisers (about three core
+cycles) and the word that each withheld pop leaves (one at a time). Sixteen
+entries leave room for both. Every input word gives at most one output
+word, and the output FIFO drains at one word per ``ev_clk`` cycle, so it
+holds at most the 16 input entries and 10 pipeline slots behind a stopped
+``ev_clk``: 32 entries.
 
 Words that arrive at a full input FIFO are lost and counted in
 ``OVERFLOW_COUNT``. The count lives in the ``ev_clk`` domain as a 16-bit
 Gray code, and each bit crosses into the core through its own
-synchroniser. From release 1.1 the count stops at 0xFFFF, whose Gray code
-is 0x8000, and only a reset clears it. Since the Gray value itself never
-wraps, the synchronised copy in the core never wraps either, and a read
-taken while the count stops gives 0xFFFF. Release 1.0 wraps to 0.
+synchroniser. The count stops at 0xFFFF, whose Gray code is 0x8000, and
+only a reset clears it. Since the Gray value itself never wraps, the
+synchronised copy in the core never wraps either, and a read taken while
+the count stops gives 0xFFFF.
 
 Clocks and resets
 -----------------
@@ -432,7 +480,11 @@ worst case at full rate did not fit the old clear window, so its lower
 bound moved from 24,576 to 18,432 ticks, and a stream dense with
 configuration words could withhold pops faster than the FIFO drains, so
 only an empty slot withholds now (see Scrub). The freeze moved to
-``fbd2f5b``, the last change to ``rtl/``.
+``fbd2f5b``, the RTL of releases 1.0 and 1.1. Release 1.2 changes the RTL
+again (commits ``7593541`` and ``cf4b9e7``) for two failing cases: the
+scrub's window top and the time base's flag (see Scrub), and the
+synchronised MBIST result in the TAP (interface, TAP). It also takes in release 1.1's ``OVERFLOW_COUNT``
+and sets the IDCODE's version to 0x4.
 
 The die that the area rule fixes is the larger of the two. At 53% core
 utilisation the synthesised cells (0.527 mm2) and the macros (1.205 mm2)
