@@ -458,11 +458,10 @@ counted on ``ev_clk`` and crosses into the core as a Gray code, so a read
 shows the losses up to a few cycles before it; it is exact once the
 input has been quiet for 8 core cycles.
 
-From release 1.1, ``OVERFLOW_COUNT`` stops at 0xFFFF, as the histogram
-bins do, and only a reset clears it. Firmware that reads it seldom can
-then tell a long loss from none. Release 1.0 wraps to 0 after 0xFFFF, so
-a read there gives the losses modulo 65,536. The IDCODE's version field
-tells the two releases apart (see the integration guide, JTAG).
+``OVERFLOW_COUNT`` stops at 0xFFFF, as the histogram bins do, and only a
+reset clears it, so firmware that reads it seldom can tell a long loss
+from none. Release 1.0 wraps to 0 after 0xFFFF; the IDCODE's version field
+tells the releases apart (integration notes, JTAG access).
 
 Where requests meet
 -------------------

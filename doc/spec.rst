@@ -483,8 +483,8 @@ only an empty slot withholds now (see Scrub). The freeze moved to
 ``fbd2f5b``, the RTL of releases 1.0 and 1.1. Release 1.2 changes the RTL
 again (commits ``7593541`` and ``cf4b9e7``) for two failing cases: the
 scrub's window top and the time base's flag (see Scrub), and the
-synchronised MBIST result in the TAP (interface, TAP). It also takes in release 1.1's ``OVERFLOW_COUNT``
-and sets the IDCODE's version to 0x4.
+synchronised MBIST result in the TAP (interface, TAP). It also takes in
+release 1.1's ``OVERFLOW_COUNT`` and sets the IDCODE's version to 0x4.
 
 The die that the area rule fixes is the larger of the two. At 53% core
 utilisation the synthesised cells (0.527 mm2) and the macros (1.205 mm2)
