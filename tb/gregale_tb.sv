@@ -97,6 +97,7 @@ module gregale_tb;
   // Clock state
   bit ev_running = 1'b1;
   bit tck_running = 1'b1;
+  real tck_period = TCK_PERIOD;
   real tck_stretch = 0.0;
   longint ev_cycle = 0;
   longint core_cycle = 0;
@@ -166,14 +167,14 @@ module gregale_tb;
     #3.1;
     forever begin
       if (!tck_running) wait (tck_running);
-      #(TCK_PERIOD / 2.0 + tck_stretch);
+      #(tck_period / 2.0 + tck_stretch);
       tck_stretch = 0.0;
       tdo_before_rise = jtag_tdo;
       shifting_before_rise = launch_state == SHIFT_DR || launch_state == SHIFT_IR;
       last_tck_rise = $realtime;
       tck_rises++;
       drive_tck = 1'b1;
-      #(TCK_PERIOD / 2.0);
+      #(tck_period / 2.0);
       drive_tck = 1'b0;
     end
   endtask
@@ -1945,6 +1946,48 @@ module gregale_tb;
     end
   endfunction
 
+  // A pass answer, then rst_n with the request still high while jtag_tck
+  // is stopped (period 0) or too slow to have an edge in the pulse. The
+  // core answers aborted again before the TAP samples done low, so the
+  // status must take the new answer from the synchronised bits alone.
+  task automatic status_unseen_reset_trial(input real period);
+    logic [11:0] status;
+    string where = period == 0.0 ? "jtag_tck stopped" : $sformatf("jtag_tck at %0.0f ns", period);
+
+    mbist_request(1'b1);
+    mbist_wait(1'b1, 400.0, status);
+    check_pass(status, {"MBIST ahead of rst_n with ", where});
+
+    // rst_n between two edges
+    if (period == 0.0) begin
+      tap_align();
+      tck_running = 1'b0;
+      #(TCK_PERIOD + 5.0);
+      pulse_rst();
+      disturbance = QUIET;
+      #2000.0;
+      tck_running = 1'b1;
+    end else begin
+      tck_period = period;
+      repeat (2) @(posedge drive_tck);
+      #5.0;
+      pulse_rst();
+      disturbance = QUIET;
+    end
+
+    // Reads after the reset
+    for (int k = 0; k < 4; k++) begin
+      mbist_status(status);
+      check_aborted_status(status, $sformatf("read %0d after rst_n with %s", k, where));
+    end
+    if (status !== 12'h00B) fail($sformatf("MBIST_STATUS %b in the last read after rst_n with %s, expected request, done and aborted", status, where));
+    tck_period = TCK_PERIOD;
+
+    mbist_request(1'b0);
+    mbist_wait(1'b0, 5.0, status);
+    if (status !== 12'h000) fail($sformatf("MBIST_STATUS %b after the request fell", status));
+  endtask
+
   // The request stays high throughout, so every rst_n ends in another
   // aborted answer and no test runs.
   task automatic run_status_reset();
@@ -2004,6 +2047,10 @@ module gregale_tb;
     mbist_request(1'b0);
     mbist_wait(1'b0, 5.0, status);
     if (status !== 12'h000) fail($sformatf("MBIST_STATUS %b after the request fell", status));
+
+    // Pass answer replaced while jtag_tck has no edge
+    status_unseen_reset_trial(0.0);
+    status_unseen_reset_trial(200.0);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2059,7 +2106,13 @@ module gregale_tb;
   // since the pins do not show where the March ends. What it leaves in the
   // map is rewritten by the next test, so the run ends on a clean test
   // before any event is sent.
-  task automatic mbist_fault_trial(input string name);
+  //
+  // With the answer shown and the request still high, rst_n then falls
+  // offset ns ahead of a Capture-DR. The core clears done, aborted and the
+  // fail bits at once and answers aborted, so the capture must hold the old
+  // answer, the request alone or the aborted answer, never a pass that no
+  // test gave.
+  task automatic mbist_fault_trial(input string name, input real offset);
     logic [11:0] status;
     logic [11:0] expected = 12'b0000_0000_0111;
     if (fault_kind != NO_FAULT) expected = {8'(1 << fault_bank), 4'b0011};
@@ -2071,6 +2124,18 @@ module gregale_tb;
     end else if (expected[2] !== 1'b1) begin
       faults_found++;
     end
+
+    // rst_n ahead of a capture of the answer
+    status_reset_trial(offset, status);
+    if (status !== expected && status !== 12'h001 && status !== 12'h00B) begin
+      fail($sformatf("MBIST_STATUS %b with rst_n %0.0f ns before Capture-DR after the answer to %s, expected %b, request alone, or request, done and aborted",
+                     status, offset, name, expected));
+    end
+    mbist_status(status);
+    if (status !== 12'h00B) begin
+      fail($sformatf("MBIST_STATUS %b in the scan after rst_n %0.0f ns before Capture-DR, expected request, done and aborted", status, offset));
+    end
+
     mbist_request(1'b0);
     mbist_wait(1'b0, 5.0, status);
     if (status !== 12'b0) fail($sformatf("after the MBIST answer with %s the status is %b", name, status));
@@ -2089,24 +2154,31 @@ module gregale_tb;
     if (fault_probes != 8) fail($sformatf("%0d of 8 macro models hold a fault probe (gregale_tb_faults, bound in by the fault bench)", fault_probes));
 
     plant(STUCK_CELL, 0, 137, 5, 1'b0);
-    mbist_fault_trial("a stuck-at-0 cell in macro 0");
+    mbist_fault_trial("a stuck-at-0 cell in macro 0", 1.0);
     plant(STUCK_CELL, 1, 402, 26, 1'b1);
-    mbist_fault_trial("a stuck-at-1 cell in macro 1");
+    mbist_fault_trial("a stuck-at-1 cell in macro 1", 13.0);
     plant_coupling(2, 0, 0, 1'b0, 511, 0, 1'b0);
-    mbist_fault_trial("a rise at address 0 clearing address 511 in macro 2");
+    mbist_fault_trial("a rise at address 0 clearing address 511 in macro 2", 25.0);
     plant(PORT_A_READ, 3, 0, 9, 1'b0);
-    mbist_fault_trial("port A read bit 9 stuck at 0 in macro 3");
+    mbist_fault_trial("port A read bit 9 stuck at 0 in macro 3", 37.0);
     plant(PORT_B_READ, 4, 0, 19, 1'b1);
-    mbist_fault_trial("port B read bit 19 stuck at 1 in macro 4");
+    mbist_fault_trial("port B read bit 19 stuck at 1 in macro 4", 49.0);
     plant_coupling(5, 400, 12, 1'b0, 100, 12, 1'b1);
-    mbist_fault_trial("a rise at address 400 setting address 100 in macro 5");
+    mbist_fault_trial("a rise at address 400 setting address 100 in macro 5", 61.0);
     plant_coupling(6, 20, 3, 1'b1, 300, 3, 1'b1);
-    mbist_fault_trial("a fall at address 20 setting address 300 in macro 6");
+    mbist_fault_trial("a fall at address 20 setting address 300 in macro 6", 73.0);
     plant(STUCK_CELL, 7, 511, 31, 1'b0);
-    mbist_fault_trial("a stuck-at-0 top cell in macro 7");
-    mbist_fault_trial("no fault");
+    mbist_fault_trial("a stuck-at-0 top cell in macro 7", 85.0);
+    mbist_fault_trial("no fault", 97.0);
 
-    // Events after the last test see a cleared map
+    // Events after the last test see a cleared map. The resets in the
+    // trials set the registers back, and the map clear after the last one
+    // is still discarding words when its request has fallen, so we wait for
+    // the clear to end before writing the registers again.
+    reset_all();
+    disturbance = CHIP_RESET;
+    await_clear();
+    configure();
     traffic_on = 1'b1;
     wait_ev(300);
     traffic_on = 1'b0;
@@ -2417,7 +2489,7 @@ module gregale_tb;
       "overflow_stop": return 6.0e5;
       "scrub_late": return 4.0e5;
       "scrub_reset": return 9.0e5;
-      "status_reset": return 4.0e5;
+      "status_reset": return 7.0e5;
       default: return 1.0e6;
     endcase
   endfunction
