@@ -291,10 +291,14 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        synchroniser of their own, and the TAP shows ``done`` only at an
        edge where none of them changed, so a capture holds either the old
        answer or none.
-     - Bench ``test=status_reset`` (``rst_n`` at 50 offsets up to 99 ns
-       before the capture), failing on release 1.1's RTL and passing on
-       release 1.2's; sign-off ``crossings`` and ``gatesim`` on release
-       1.2's layout (not yet run)
+     - Bench ``test=status_reset``: ``rst_n`` at 50 offsets up to 99 ns
+       before the capture of the aborted answer (failing on release 1.1's
+       RTL), and ``rst_n`` that a stopped or a 5 MHz ``jtag_tck`` never
+       sees after a passed test (failing on a first repair that held the
+       result at ``done``'s rise); ``test=mbist_fault``: ``rst_n`` 1 to
+       97 ns before the capture of each fault answer (failing on release
+       1.1's RTL). All pass on release 1.2's RTL; sign-off ``crossings``
+       and ``gatesim`` on release 1.2's layout (not yet run)
 
 The review also found no fault in the bank and address mapping, the
 six-bank window, forwarding for events one, two and three slots apart,
