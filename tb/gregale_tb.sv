@@ -1453,11 +1453,13 @@ module gregale_tb;
 
   // rst_n alone at its minimum length, at a random phase, then an event at
   // a random pixel and another there 100 ticks later, which must be an
-  // afterpulse. The sensor's count runs on through every reset from a
-  // random start, while the chip's time base restarts from 0, so the first
-  // entry's age against the time base before any event is arbitrary. Every
-  // other trial stops ev_clk for a sweep just after the first event's
-  // capture.
+  // afterpulse. The chip's time base restarts from 0 at reset while the
+  // sensor's count does not, so each trial restarts the sensor's count at
+  // the release 19,000 to 30,000 ticks short of a multiple of 2^15 (bit 15
+  // at random): the first entry is then 19,000 to 30,000 ticks ahead of the
+  // time base that the reset left, modulo 2^15, inside the scrub's clear
+  // window. Three trials in four stop ev_clk for a sweep, one or two edges
+  // after the first event's capture.
   task automatic run_scrub_reset();
     localparam int TRIALS = 40;
     longint first_capture;
@@ -1467,18 +1469,14 @@ module gregale_tb;
     int column;
 
     start_up();
-
-    // The sensor's count starts where the copy of a time base that restarted
-    // at reset would take the early trials' first entries for aged ones: a
-    // first event comes about 520 ticks after the release, and an entry 1,057
-    // to 14,336 ticks ahead of the copy lies in the clear window.
-    sensor_offset = longint'(2000 + $urandom_range(0, 1000)) - ev_cycle - 520;
     afterpulses_before = classes_seen[1];
 
     for (int trial = 0; trial < TRIALS; trial++) begin
       #(real'($urandom_range(0, 99)) * ev_period / 100.0);
       pulse_rst();
       reset_all();
+      sensor_offset = longint'(65536) * 4 - reset_release_cycle - longint'($urandom_range(19000, 30000))
+                      + longint'(32768) * longint'($urandom_range(0, 1));
       disturbance = QUIET;
       wait_core(600);
 
@@ -1486,16 +1484,15 @@ module gregale_tb;
       pixel = random_pixel();
       row = int'(pixel / COLUMNS);
       column = int'(pixel % COLUMNS);
-      wait_ev(trial % 8);
+      wait_ev(trial % 7);
       event_word(row, column, 0);
       wait_special();
       first_capture = last_capture_cycle;
-      // Three trials in four stop ev_clk, one or two edges after the
-      // capture: before the time base takes the event's timestamp, or just
-      // after it, while a snapshot taken before it may still be on its way
-      // to the core.
-      if (trial % 4 == 0) stop_ev_clk(first_capture + 1, SWEEP_NS);
-      if (trial % 4 == 1 || trial % 4 == 2) stop_ev_clk(first_capture + 2, SWEEP_NS);
+      // The stop comes before the time base takes the event's timestamp, or
+      // just after it, while a snapshot taken before it may still be on its
+      // way to the core.
+      if (trial % 4 == 1) stop_ev_clk(first_capture + 1, SWEEP_NS);
+      if (trial % 4 >= 2) stop_ev_clk(first_capture + 2, SWEEP_NS);
 
       until_capture(first_capture + 100);
       event_word(row, column, 0);
