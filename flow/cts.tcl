@@ -185,6 +185,104 @@ foreach inst [$block getInsts] {
 }
 puts "spare flops moved from branch nets to leaf nets: $spare_flops_moved"
 
+# Clock nets over the fanout limit
+# The tree builder clusters leaves of eight, but it can leave a small tree
+# with its sinks on the root buffer: in release 1.2's first layout (flow
+# run r12-b) clkbuf_0_pad_jtag_tck drove all 16 flops of the TAP's
+# synchronised MBIST result, against the kit's fanout of 8, and sign-off's
+# electrical check failed on it. Every clock net that still drives more
+# than eight sinks gets all its sinks split, by place, into groups of at
+# most eight, each behind a new buffer of the driver's own size, so that
+# every sink of the net sits one buffer deeper and the net's skew holds.
+# A clock net here is one into a clock pin or a tree buffer; the pads'
+# nets go to a single root buffer and are left as they are.
+proc clock_sink { iterm } {
+  set inst [$iterm getInst]
+  return [expr { [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK} ||
+                 [string match clkbuf_* [$inst getName]] || [string match clock_split_* [$inst getName]] }]
+}
+proc clock_nets_over { limit } {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+        lappend sinks $iterm
+        if { [clock_sink $iterm] } {
+          set clock 1
+        }
+      }
+    }
+    if { $clock && $driver ne "" && [llength $sinks] > $limit &&
+         ![string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]] } {
+      lappend over [list $net $driver $sinks]
+    }
+  }
+  return $over
+}
+set clock_splits 0
+foreach entry [clock_nets_over 8] {
+  lassign $entry net driver sinks
+  set groups [expr { int(ceil([llength $sinks] / 8.0)) }]
+  if { $groups > 8 } {
+    error "clock net [$net getName] drives [llength $sinks] sinks, more than one split level holds"
+  }
+  set points {}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set points [lsort -integer -index $axis $points]
+  set per_group [expr { int(ceil([llength $points] / double($groups))) }]
+  set driver_master [[$driver getInst] getMaster]
+  set master_name [expr { [string match sg13g2_buf_* [$driver_master getName]] ? [$driver_master getName] : "sg13g2_buf_8" }]
+  set master [[ord::get_db] findMaster $master_name]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set members [lrange $points [expr { $group * $per_group }] [expr { ($group + 1) * $per_group - 1 }]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr { $sum_x + [lindex $member 0] }]
+      set sum_y [expr { $sum_y + [lindex $member 1] }]
+    }
+    set name clock_split_$clock_splits
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[nearest_row_point [expr { int($sum_x / [llength $members]) }] \
+      [expr { int($sum_y / [llength $members]) }]]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    incr clock_splits
+  }
+  puts "clock net [$net getName]: [llength $sinks] sinks split behind $groups buffers of $master_name"
+}
+global_connect
+set clock_over [clock_nets_over 8]
+if { [llength $clock_over] > 0 } {
+  error "clock nets still over a fanout of 8: [lmap entry $clock_over { [lindex $entry 0] getName }]"
+}
+puts "clock split buffers: $clock_splits"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
