@@ -199,7 +199,8 @@ def fill(input_file, def_file, output):
     # Metal4 by their outlines, and Metal5 runs over them. Nothing goes into
     # the keep-out below TopMetal1.
     for number, layer, clearance, passes in ((1, 8, 0.5, ((2.0, 2.8),)),
-                                             (2, 10, 0.45, ((3.0, 3.45), (1.0, 1.45))),
+                                             (2, 10, 0.45, ((3.0, 3.45), (1.0, 1.45), (1.0, 1.45, 0.725, 0.0),
+                                                            (1.0, 1.45, 0.0, 0.725), (1.0, 1.45, 0.725, 0.725))),
                                              (3, 30, 0.5, ((2.6, 3.1), (1.2, 1.7))),
                                              (4, 50, 0.5, ((2.6, 3.1), (1.2, 1.7))),
                                              (5, 67, 0.5, ((2.0, 3.2), (1.2, 1.7)))):
@@ -208,12 +209,13 @@ def fill(input_file, def_file, output):
         if number < 5:
             blocked += macros.sized(um(0.5))
         free = frame - blocked
-        for step, (tile_size, tile_pitch) in enumerate(passes):
+        for step, (tile_size, tile_pitch, *offset) in enumerate(passes):
             tile = fill_cell(layout, f"gregale_fill_metal{number}_{step}",
                              {(layer, 22): [box(0, 0, tile_size, tile_size)]})
+            origin = ORIGIN + pya.Vector(um(offset[0]), um(offset[1])) if offset else ORIGIN
             left = pya.Region()
             top.fill_region(free, tile.cell_index(), box(0, 0, tile_size, tile_size),
-                            pya.Vector(um(tile_pitch), 0), pya.Vector(0, um(tile_pitch)), ORIGIN,
+                            pya.Vector(um(tile_pitch), 0), pya.Vector(0, um(tile_pitch)), origin,
                             left, pya.Vector(um(clearance), um(clearance)), None)
             free = left
 
