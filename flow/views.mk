@@ -90,11 +90,13 @@ handoff:
 
 # IR drop, from sign-off's report and its ir/ folder
 handoff-ir:
+	@mkdir -p $(HANDOFF_OUT)/logs
 	cd $(VIEWS_ROOT) && $(PYTHON) scripts/ir_handoff.py $(SIGNOFF_DIR) '$(HANDOFF_RUN)' > $(HANDOFF_OUT)/ir_report.txt; \
 	  status=$$?; tail -n 3 $(HANDOFF_OUT)/ir_report.txt; exit $$status
 
 # Decap and spare cells, from the final database
 handoff-layout:
+	@mkdir -p $(HANDOFF_OUT)/logs
 	cd $(VIEWS_ROOT) && LAYOUT_DB=$(VIEWS_BUILD)/6_final.odb \
 	  $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit scripts/layout_checks.tcl > $(HANDOFF_OUT)/logs/layout_checks.log 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(HANDOFF_OUT)/logs/layout_checks.log
@@ -105,6 +107,7 @@ handoff-layout:
 
 # Interface timing at the pads from the views, one corner a session
 handoff-pads:
+	@mkdir -p $(HANDOFF_OUT)/logs
 	@{ echo "Interface timing of gregale at its pads, run $(HANDOFF_RUN)"; \
 	  echo "OpenSTA on the hand-off views (final netlist, each corner's SPEF, the func SDC), written by scripts/pad_timing.tcl."; \
 	  echo "Inputs as driven by the SDC's driving cell; outputs into 10 pF. Sign-off's own slack figures are in its report."; } \
@@ -121,6 +124,7 @@ handoff-pads:
 
 # Output bus fixed delay at fast (review finding 9), from the views
 handoff-bus:
+	@mkdir -p $(HANDOFF_OUT)/logs
 	@{ echo "Output bus fixed delay of gregale, run $(HANDOFF_RUN)"; \
 	  echo "OpenSTA on the hand-off views (final netlist, fast SPEF, the func and shift SDC without derating), written by scripts/output_fixed_delay.tcl."; } \
 	  > $(HANDOFF_OUT)/output_fixed_delay_report.txt
@@ -138,5 +142,6 @@ handoff-bus:
 # HANDOFF_TESTS and HANDOFF_WORK give another release's testbenches and a
 # work folder of its own for the run without delays.
 handoff-sim:
+	@mkdir -p $(HANDOFF_OUT)/logs
 	cd $(VIEWS_ROOT) && $(if $(HANDOFF_TESTS),GREGALE_TESTS=$(HANDOFF_TESTS) )$(if $(HANDOFF_WORK),CHECKS_DIR=$(HANDOFF_WORK) )scripts/handoff_sim.sh $(VIEWS_OUT) $(HANDOFF_OUT) > $(HANDOFF_OUT)/netlist_sim_report.txt 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF_OUT)/netlist_sim_report.txt; exit $$status
