@@ -114,10 +114,8 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        on trial ``bus-1``, ``runs/output_fixed_delay-bus-1.txt``), and
        sign-off run ``signoff-11`` met the output hold at fast by
        0.548 ns (``shift``) and 0.636 ns (``func``).
-       The release run's ``make handoff`` has not yet run on the stage's
-       result (open, in the README). ``make handoff`` runs the script
-       (``handoff-bus``), which
-       fails on a bit under 0.5 ns
+       ``make handoff`` runs the script (``handoff-bus``), which fails on
+       a bit under 0.5 ns; release 1.2 (``r12-c``, ``make handoff``): 0.582 ns or more in ``func``, 0.548 ns or more in ``shift``
    * - 10
      - Macro input hold of 0.85 to 1.0 ns at the slow corner is not
        budgeted.
@@ -278,8 +276,10 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        release 1.1's RTL and passing on release 1.2's. The runs without a
        stop never failed on release 1.1's RTL, since the scrub must reach
        the word in a window of a few cycles, and guard only the repair.
-       Sign-off ``crossings`` and ``gatesim`` on release 1.2's layout
-       (not yet run)
+       On release 1.2's layout (flow run ``r12-c``), sign-off run
+       ``signoff-16`` passed ``crossings`` (13 of 13) and ``gatesim``
+       (24 of 24: every bench run, these among them, on the synthesised
+       and the final netlist)
    * - R2
      - ``rst_n`` that falls in the two ``jtag_tck`` periods before the
        capture of ``MBIST_STATUS`` clears the core's ``aborted`` and fail
@@ -297,8 +297,10 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        sees after a passed test (failing on a first repair that held the
        result at ``done``'s rise); ``test=mbist_fault``: ``rst_n`` 1 to
        97 ns before the capture of each fault answer (failing on release
-       1.1's RTL). All pass on release 1.2's RTL; sign-off ``crossings``
-       and ``gatesim`` on release 1.2's layout (not yet run)
+       1.1's RTL). All pass on release 1.2's RTL; on its layout (``r12-c``),
+       sign-off run ``signoff-16`` passed ``crossings`` (13 of 13) and
+       ``gatesim`` (24 of 24), and the hand-off simulations of the final
+       netlist with the SDF at slow and fast passed
 
 The review also found no fault in the bank and address mapping, the
 six-bank window, forwarding for events one, two and three slots apart,

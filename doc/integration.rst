@@ -425,31 +425,14 @@ report says what else Icarus could not annotate.
 Run figures
 -----------
 
-Release 1.2 is a new layout of the repaired RTL, and its sign-off has not
-run yet. Until it has, the figures below are those of releases 1.0 and
-1.1, whose floorplan, pads and power grid release 1.2 keeps.
-
-Every figure below comes from release 1.0's release run ``release-3``
-(``make signoff`` without ``--record`` in a clean clone of commit
-637511f), its sign-off run ``signoff-11`` and ``make
-handoff`` on its database (``runs/signoff-11.txt``,
-``runs/handoff-release-3.txt``).
-
-Release 1.1 (commit 42edec2) is a metal-only ECO of release 1.0, and its
-sign-off run ``signoff-12`` and ``make handoff`` on ECO run ``eco1-a``
-give the same power, IR drop, slack, clock slew, output bus fixed delay,
-decap and spare reach to the digits shown, and the pads' timing within
-1 ps at every corner (``runs/signoff-12.txt``,
-``runs/handoff-signoff-12.txt``). The release run ``release-4`` (a clean
-clone of 42edec2 that builds both releases) repeated them in its sign-off
-runs ``signoff-13`` (release 1.0) and ``signoff-14`` (release 1.1), with
-byte-for-byte the same final databases (``runs/signoff-13.txt``,
-``runs/signoff-14.txt``, ``runs/handoff-release-4.txt``). Its LEF, pad table, pins and scan
-chains are release 1.0's, and its netlist simulations read IDCODE
-0x3A7CE0F1. Release 1.1's views are built by ``make views`` into
-``build/eco1/views/``, its committed LEF, Liberty models and pad table
-are in ``views/eco1/``, and its hand-off reports come from ``make
-handoff`` in ``build/eco1/handoff/``.
+Every figure below comes from release 1.2 (commit 310006a): flow run
+``r12-c`` (``make back-gds`` on commit 0adc62c), its sign-off runs
+``signoff-16`` and ``signoff-17`` (``make signoff SIGNOFF_FLAGS=--record``;
+the second after the Metal2 fill of commit 310006a, on the same database)
+and the hand-off reports on its database (``runs/signoff-16.txt``,
+``runs/signoff-17.txt``, ``runs/handoff-r12-c.txt``). Release 1.2 keeps the floorplan, pads, pad
+table, LEF and power grid of releases 1.0 and 1.1, whose figures are in
+``runs/signoff-13.txt`` and ``runs/signoff-14.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -458,58 +441,53 @@ handoff`` in ``build/eco1/handoff/``.
      - Value
      - Source
    * - sign-off verdict
-     - SIGNOFF OPEN, 30 checks passed; routing ``top_layer`` open on its
-       'tool:' row alone (above); the release verdict, not signed off
-     - ``signoff-11``
+     - ``signoff-16``: SIGNOFF FAIL on one Metal2 density window (M2Fil.h), which the fill of commit 310006a mends; ``signoff-17`` on that commit had not ended when this table was written
+     - ``signoff-16``
    * - power at the workload (``test=workload``, 100 Mevents/s, ``func``,
        slow corner)
-     - 121.9 mW
-     - ``signoff-11``, power
+     - 121.3 mW
+     - ``signoff-16``, power
    * - static IR drop at the workload, slow corner
-     - VDD 0.778% (8.40 mV), VSS 0.655% (7.07 mV), against 1.6% (2% at
-       1.25 times the power)
-     - ``signoff-11``, ir
-   * - ``ev_clk`` skew at the port registers
-     - 0.20 ns at slow (at most 0.5 ns)
-     - ``signoff-11``, clocks
+     - VDD 0.762% (8.23 mV), VSS 0.688% (7.43 mV), against 1.6% (2% at 1.25 times the power)
+     - ``signoff-16``, ir
    * - clock slew
-     - 136.8 ps worst at typical (at most 150 ps)
-     - ``signoff-11``, clocks
+     - 127.6 ps worst at typical (at most 150 ps)
+     - ``signoff-16``, clocks
    * - output bus into 10 pF against ``out_clk`` at its pad
-     - setup +1.199 ns at slow; hold +0.548 ns at fast (``shift``),
-       +0.636 ns (``func``). From the views the bus changes from 0.62 ns
-       and is valid by 4.50 ns after each edge over the three corners
-     - ``signoff-11``, slack; ``pad_timing_report.txt``
+     - setup +1.194 ns at slow; hold +0.601 ns at fast. From the views
+       the bus changes from 0.60 ns and is valid by 4.51 ns after each
+       edge over the three corners
+     - ``pad_timing_report.txt``
    * - output bus fixed delay, register to pad at fast without derating
-     - 0.590 ns or more on the 33 ports in ``func``, 0.572 ns or more on
+     - 0.582 ns or more on the 33 ports in ``func``, 0.548 ns or more on
        the 8 scan outputs in ``shift`` (at least 0.5 ns)
      - ``output_fixed_delay_report.txt``
    * - event bus inputs against ``ev_clk`` at its pad
-     - setup +3.508 ns at slow, hold +0.366 ns at slow (the worst
-       corners): the chip needs them stable from 8.01 ns after an edge to
-       0.63 ns after the next (the constraints ask 4.5 ns and 1.0 ns)
+     - setup +3.158 ns at slow, hold +0.474 ns at slow (the worst
+       corners): the chip needs them stable from 7.66 ns after an edge to
+       0.53 ns after the next (the constraints ask 4.5 ns and 1.0 ns)
      - ``pad_timing_report.txt``
    * - ``jtag_tdo`` against ``jtag_tck`` at its pad
-     - setup +16.727 ns at slow: valid by 6.07 ns after the rising edge;
-       changes no earlier than 1.88 ns after it (fast)
+     - setup +16.629 ns at slow: valid by 6.17 ns after the rising edge;
+       changes no earlier than 1.90 ns after it (fast)
      - ``pad_timing_report.txt``
    * - decap cells
-     - 53,424 cells, 660,032 um2, 49.28% of the standard-cell area
-     - ``release-3``, ``scripts/layout_checks.tcl``
+     - 53,529 cells, 660,935 um2, 49.28% of the standard-cell area
+     - ``r12-c``, ``scripts/layout_checks.tcl``
    * - spare-cell reach
      - 74 groups, every cell within 168.3 um of one (limit 200 um)
-     - ``release-3``, ``scripts/layout_checks.tcl``
-   * - TAP and MBIST on the final netlist (IDCODE, BYPASS, MBIST, a fault
-       planted in SRAM 5, ``rst_n`` during a run), MBIST run time
+     - ``r12-c``, ``scripts/layout_checks.tcl``
+   * - TAP and MBIST on the final netlist (IDCODE 0x4A7CE0F1, BYPASS,
+       MBIST, a fault planted in SRAM 5, ``rst_n`` during a run), MBIST
+       run time
      - all pass without delays and with the SDF at slow and fast; MBIST
        done 94.5 us after the request; the planted fault reported against
        SRAM 5
      - ``make handoff``, ``netlist_sim_report.txt``
    * - scan chains
-     - 8 chains of 573 to 576 flops, 4,595 in all; 576 shift cycles a load
-     - ``release-3``, ``scan_chains.txt`` and the own scan check
+     - 8 chains of 574 to 575 flops, 4,598 in all; 575 shift cycles a load
+     - ``r12-c``, ``scan_chains.txt`` and the own scan check
    * - committed views (``views/``): LEF, Liberty models, pad table
-     - written by ``make views`` from the final database of trial
-       ``bus-1``, which ``release-3`` repeats byte for byte; sign-off's
-       ``rebuilt`` passes 5 of 5 on them against ``release-3``'s views
-     - ``release-3``, ``make views``
+     - written by ``make views`` from ``r12-c``'s final database; sign-off's
+       ``rebuilt`` passes 5 of 5 on them
+     - ``signoff-16``, ``make views``

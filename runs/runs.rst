@@ -319,3 +319,53 @@ number of iterations. A dash means the stage did not produce that figure.
      - none
      - 679,219
      - ``eco1.rst``, ``signoff-13.txt``, ``signoff-14.txt``, ``handoff-release-4.txt``
+   * - r12-a (release 1.2)
+     - 7593541
+     - ``make back-gds`` from synthesis; stopped in the first ECO pass when commit cf4b9e7 replaced the first ``MBIST_STATUS`` repair
+     - -0.087 (routing's estimate)
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - ``release-1.2.rst``
+   * - r12-b (release 1.2)
+     - cf4b9e7
+     - ``make back-gds`` to the final GDS (10 back-end threads), 21:52 to 00:00; 40,636 cells after synthesis
+     - +0.313 (flow, extracted)
+     - 0
+     - +0.057 at fast (flow)
+     - 0
+     - 0 (router)
+     - not kept
+     - ``release-1.2.rst``
+   * - signoff-15 (release 1.2)
+     - c0d82b5
+     - ``make signoff SIGNOFF_FLAGS=--record`` on r12-b's database: ``electrical`` failed 19 of 28 items, every mode and corner on one pin (``clkbuf_0_pad_jtag_tck/X`` drove 16 sinks, limit 8; fixed in the flow by commit 0adc62c), routing open on its 'tool:' row, every other finished check passed (``slack`` 60 of 60, ``lvs`` 23 of 23, ``gatesim`` 24 of 24, ``crossings`` 13 of 13); ended with the session before ``drc`` and ``mutants`` had finished, and its folder was lost with the machine
+     - -
+     - -
+     - -
+     - -
+     - not finished
+     - -
+     - ``release-1.2.rst``
+   * - r12-c (release 1.2)
+     - 0adc62c
+     - ``make back-scan`` then ``make back-gds`` from synthesis to the final GDS (8 threads to placement, 10 after), 00:56 to 02:58 on 27 December; 40,636 cells after synthesis; the clock tree stage split ``jtag_tck``'s root net (16 sinks) behind two buffers; 0 router violations; touch-up rounds 4 to 6 found everything met; three output bus delay cells
+     - +0.265 (flow, extracted)
+     - 0
+     - +0.063 at fast (flow)
+     - 0
+     - 0 (router)
+     - 679,297
+     - ``release-1.2.rst``
+   * - signoff-16 (release 1.2)
+     - 2a7c4c9
+     - ``make signoff SIGNOFF_FLAGS=--record`` on r12-c's database, 03:01 to 04:54: SIGNOFF FAIL on ``drc`` alone (M2Fil.h, Metal2 and its fill 24.717% of the window (1600, 800) to (2400, 1600) um against 25%), 28 checks passed, routing open on its 'tool:' row; ``electrical`` 28 of 28, ``slack`` 60 of 60, ``lvs`` 23 of 23, ``mutants`` 29 of 30; the own checks did not run, since make stops on the verdict
+     - +0.265 (sign-off)
+     - 0
+     - +0.063 at fast (sign-off)
+     - -
+     - 1 (M2Fil.h)
+     - 680,380 (sign-off)
+     - ``release-1.2.rst``, ``signoff-16.txt``

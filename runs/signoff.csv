@@ -3,19 +3,19 @@ gregale,bench_events_per_core_cycle,1
 gregale,bench_steady_end_ns,204220
 gregale,bench_steady_start_ns,28010.4
 gregale,bench_sustained_mevents_per_s,100
-gregale,cell_area_um2,679099
+gregale,cell_area_um2,680380
 gregale,core_area_um2,3.99104e+06
 gregale,die_area_um2,7.6176e+06
-gregale,excepted_endpoints,10152
+gregale,excepted_endpoints,10298
 gregale,exceptions,22
-gregale,hold_slack_ns,0.070953
+gregale,hold_slack_ns,0.063018
 gregale,max_delays_ns,15
 gregale,period_ns,8.695
-gregale,power_mw,121.852
-gregale,setup_slack_ns,0.210703
-gregale,synth_cells,40442
-gregale,timed_endpoints,50562
-gregale,wire_length_um,3.3289e+06
+gregale,power_mw,121.292
+gregale,setup_slack_ns,0.265207
+gregale,synth_cells,40608
+gregale,timed_endpoints,50747
+gregale,wire_length_um,3.27351e+06
 gregale_eco1,bench_events_per_core_cycle,1
 gregale_eco1,bench_steady_end_ns,204220
 gregale_eco1,bench_steady_start_ns,28010.4
