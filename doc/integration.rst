@@ -441,18 +441,18 @@ table, LEF and power grid of releases 1.0 and 1.1, whose figures are in
      - Value
      - Source
    * - sign-off verdict
-     - ``signoff-16``: SIGNOFF FAIL on one Metal2 density window (M2Fil.h), which the fill of commit 310006a mends; ``signoff-17`` on that commit had not ended when this table was written
-     - ``signoff-16``
+     - SIGNOFF OPEN, 29 checks passed; routing ``top_layer`` open on its 'tool:' row alone; the release verdict, not signed off (``signoff-16`` before it failed on one Metal2 density window, which the fill of commit 310006a mends)
+     - ``signoff-17``
    * - power at the workload (``test=workload``, 100 Mevents/s, ``func``,
        slow corner)
      - 121.3 mW
-     - ``signoff-16``, power
+     - ``signoff-17``, power
    * - static IR drop at the workload, slow corner
      - VDD 0.762% (8.23 mV), VSS 0.688% (7.43 mV), against 1.6% (2% at 1.25 times the power)
-     - ``signoff-16``, ir
+     - ``signoff-17``, ir
    * - clock slew
      - 127.6 ps worst at typical (at most 150 ps)
-     - ``signoff-16``, clocks
+     - ``signoff-17``, clocks
    * - output bus into 10 pF against ``out_clk`` at its pad
      - setup +1.194 ns at slow; hold +0.601 ns at fast. From the views
        the bus changes from 0.60 ns and is valid by 4.51 ns after each

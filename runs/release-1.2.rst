@@ -149,4 +149,4 @@ wide, no gap under 0.42 um between fill shapes and none under 0.42 um to
 Metal2. ``electrical`` passed 28 of 28 with ``jtag_tck``'s root split.
 
 Sign-off ``signoff-17`` (``make signoff SIGNOFF_FLAGS=--record`` on commit
-310006a, the same database with the new fill): had not ended when this record was written: every check it had finished passed, routing open on its 'tool:' row, and ``drc`` was still running.
+310006a, the same database with the new fill): SIGNOFF OPEN, 29 checks passed, routing's top layer (its 'tool:' row) the one open item; ``drc`` 3 of 3 with no marker (7,623 s), ``lvs`` 23 of 23; every figure but the DRC count equal to ``signoff-16``'s (``runs/signoff-17.txt``). ``make signoff`` then ran every own check on the database, all passing, and ``handoff-ir`` passed on its report (``runs/handoff-r12-c.txt``).

@@ -369,3 +369,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - 1 (M2Fil.h)
      - 680,380 (sign-off)
      - ``release-1.2.rst``, ``signoff-16.txt``
+   * - signoff-17 (release 1.2)
+     - 310006a
+     - ``make signoff SIGNOFF_FLAGS=--record`` on r12-c's database with the GDS's Metal2 fill remade, 05:08 to 07:16: SIGNOFF OPEN, 29 checks passed, routing ``top_layer`` open on its 'tool:' row alone; ``drc`` 3 of 3 with no marker, ``lvs`` 23 of 23; figures equal to signoff-16's but the DRC count; then every own check passed
+     - +0.265 (sign-off)
+     - 0
+     - +0.063 at fast (sign-off)
+     - -
+     - 0
+     - 680,380 (sign-off)
+     - ``release-1.2.rst``, ``signoff-17.txt``

@@ -25,7 +25,7 @@ Each release is named by its commit; the repository holds no tags.
 |---|---|---|---|
 | 1.0 | 637511f | the first release | SIGNOFF OPEN (routing's 'tool:' row alone), runs `signoff-11` and `signoff-13` |
 | 1.1 | 42edec2 | ECO 1 on release 1.0, in metal alone: `OVERFLOW_COUNT` stops at 0xFFFF, IDCODE 0x3A7CE0F1 | SIGNOFF OPEN (routing's 'tool:' row alone), run `signoff-14` |
-| 1.2 | 310006a | a new layout of the repaired RTL: the scrub keeps every live entry after a late event, a reset or an `ev_clk` stop; `MBIST_STATUS` never reads pass for a test that was cut or failed; release 1.1's `OVERFLOW_COUNT`; IDCODE 0x4A7CE0F1 | sign-off `signoff-17` running (`signoff-16`: SIGNOFF FAIL on one Metal2 density window, mended by 310006a) |
+| 1.2 | 310006a | a new layout of the repaired RTL: the scrub keeps every live entry after a late event, a reset or an `ev_clk` stop; `MBIST_STATUS` never reads pass for a test that was cut or failed; release 1.1's `OVERFLOW_COUNT`; IDCODE 0x4A7CE0F1 | SIGNOFF OPEN (routing's 'tool:' row alone), run `signoff-17` |
 
 Releases 1.0 and 1.1 share one set of base masks and a scrub and
 `MBIST_STATUS` defect (design review R1 and R2): the scrub could clear a
@@ -68,7 +68,7 @@ Bench figures are sign-off's `bench` check on each release's RTL.
 | Output bus fixed delay | at least 0.5 ns at fast, register to pad, every output data bit | 0.582 ns worst in `func`, 0.548 ns in `shift` (`make handoff`) | 0.590 ns worst in `func`, 0.572 ns in `shift` | met |
 | Electrical | Liberty's limits, fanout 8 | slew, capacitance and fanout met on every other pin in every mode at every corner (sign-off `electrical` 28 of 28, with the pad pins held as below). The pad pins of the 35 output pads (`out_data[31:0]`, `out_valid`, `out_clk`, `jtag_tdo`) drive the specified 10 pF, beyond the Liberty limits of the kit's `sg13g2_IOPadOut16mA`: `max_capacitance` 2.095 pF at slow (4.213 pF at typical, 6.496 pF at fast), and the library's 1.2 ns `max_transition` (about 3.8 to 3.9 ns into 10 pF at slow). Sign-off holds those 35 pins to the pad's delay tables, which reach 15 pF, instead (`[[timing.macro_pin]]`), and they are not met. | the same 35 pad pins beyond their Liberty limits; every other pin met | missed on the 35 output pad pins (the kit has no pad rated for 10 pF); met on every other pin |
 | Clock slew | 150 ps at typical | 127.6 ps worst | 136.8 ps worst | met |
-| DRC, LVS | no error, no waiver | DRC: `signoff-16` one marker (M2Fil.h, 24.717% against 25%), mended in the fill; `signoff-17` still running. LVS 23 of 23 in both | DRC no marker; LVS 23 of 23 | DRC open until `signoff-17` ends; LVS met |
+| DRC, LVS | no error, no waiver | DRC no marker, LVS 23 of 23 (`signoff-17`) | DRC no marker; LVS 23 of 23 | met |
 | Global routing | no overflow | none at the first and last global route of the routing stage (`r12-c`) | the ECO's incremental route of its 10 nets | met |
 | GDS | one top cell, 1 nm unit, no name collisions | as required (own GDS check on the final GDS) | as required (own GDS check) | met |
 
@@ -76,7 +76,7 @@ Bench figures are sign-off's `bench` check on each release's RTL.
 
 **The chip is not signed off.** Only SIGNOFF PASS is signed off.
 
-* Release 1.2 (commit 310006a, flow run `r12-c`): sign-off `signoff-17` had not ended when this README was written: every check it had finished passed (routing open on its 'tool:' row), and `drc` was still running. The
+* Release 1.2 (commit 310006a, flow run `r12-c`): sign-off `signoff-17` gave **SIGNOFF OPEN**, 29 checks passed, with routing's top layer, a 'tool:' row of `signoff/pending`, as the one open item (`drc` 3 of 3 with no marker, 7,623 s; `lvs` 23 of 23). Every figure but the DRC count equals `signoff-16`'s. The
   Electrical target is missed on the 35 output pads' pad pins, whose
   specified 10 pF load lies beyond the kit's Liberty limits for them
   (targets table). Every own check and hand-off report passed. Its first
@@ -142,23 +142,22 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   25.519% (`flow/gds.py`). The database, netlist and views are
   unchanged; `make signoff` remade only the GDS's fill.
 * Sign-off `signoff-17` (`make signoff SIGNOFF_FLAGS=--record` on commit
-  310006a, `runs/signoff-17.txt`): had not ended when this README was written: every check it had finished passed (routing open on its 'tool:' row), and `drc` was still running.
-* Own checks on `r12-c`'s final database and GDS (`make -f
-  scripts/checks.mk` on the checks below, while `signoff-17` ran):
-  four-state reset on RTL and netlist, the netlist's TAP and MBIST with
-  IDCODE 0x4A7CE0F1 and the planted fault in macro 5, latency (every word
-  within 12 core cycles, the worst 10), layout (decap 49.28%, spare reach
-  168.3 um, keep-out empty, no routed shape above Metal5, every macro
-  supply shape with its via), GDS (one top cell `gregale`, 1 nm unit, no
-  name defined twice) and scan shift (8 chains, 4,598 flops) all passed;
-  the IR check reads a sign-off report and runs after `signoff-17`:
-  not yet run.
+  310006a, `runs/signoff-17.txt`): **SIGNOFF OPEN**, 29 checks passed, with routing's top layer, a 'tool:' row of `signoff/pending`, as the one open item (`drc` 3 of 3 with no marker, 7,623 s; `lvs` 23 of 23). Every figure but the DRC count equals `signoff-16`'s.
+* Own checks on `r12-c`'s final database and GDS, run by `make signoff`
+  after `signoff-17` (and once before, while it ran): four-state reset
+  on RTL and netlist, the netlist's TAP and MBIST with IDCODE 0x4A7CE0F1
+  and the planted fault in macro 5, latency (every word within 12 core
+  cycles, the worst 10), layout (decap 49.28%, spare reach 168.3 um,
+  keep-out empty, no routed shape above Metal5, every macro supply shape
+  with its via), GDS (one top cell `gregale`, 1 nm unit, no name defined
+  twice), IR (0.762% against 1.6%, from `signoff-17`'s report) and scan
+  shift (8 chains, 4,598 flops) all passed.
 * Hand-off reports (`runs/handoff-r12-c.txt`): decap 49.28%, spare reach
   168.3 um, every interface at the pads with positive slack at three
   corners, the output bus's fixed delay 0.582 ns or more in `func` and
   0.548 ns or more in `shift`, and the TAP, MBIST, planted-fault and
   `rst_n` simulations of the final netlist without delays and with the
-  SDF at slow and fast, each reading IDCODE 0x4A7CE0F1. The IR report (`handoff-ir`) reads a sign-off's report and had not run.
+  SDF at slow and fast, each reading IDCODE 0x4A7CE0F1. The IR report on `signoff-17`'s figures passed: VDD 0.762%, 0.953% at 1.25 times the power.
 
 ## Open items
 
