@@ -198,9 +198,9 @@ time base. Seen from the pins, an entry is therefore empty whenever its
 true age is 2^14 ticks or more, or negative, and only then is the modular
 difference used. This holds for any stream within the clock limits of the
 integration notes (Clocks), late events, resets and ``ev_clk`` stops
-included: no entry lives past 29,837 ticks of true age (the specification
-derives the bound and the clock ratio, under Scrub). The scrub is
-invisible at the pins.
+included: no entry lives past 31,619 ticks of true age (29,837 at the
+nominal rates). The specification derives the bound and the clock ratio,
+under Scrub. The scrub is invisible at the pins.
 
 Window positions are numbered 0 to 8 as below, with the event at (r, c);
 ``up`` is row r-1.
