@@ -379,3 +379,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - 0
      - 680,380 (sign-off)
      - ``release-1.2.rst``, ``signoff-17.txt``
+   * - signoff-18 (release 1.2)
+     - 2e32736
+     - ``signoff run signoff/gregale.toml --only routing -j 4`` on r12-c's database, 08:20 to 08:26 on 27 December, to try the 'tool:' row again: SIGNOFF PARTIAL, routing 5 of 6 items, ``top_layer`` open on its 'tool:' row with the same 75 bond-pad pins on TopMetal2; no router violation, no open, no short
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - ``signoff-18.txt``

@@ -173,8 +173,10 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
   every sign-off run with `signoff` 1.6d, unchanged, the last
-  `signoff-16` on release 1.2. The rows of release 1.1 (`gregale_eco1`)
-  stay for its configuration, which is outside the build.
+  `signoff-18`, the routing group alone on release 1.2's database
+  (`runs/signoff-18.txt`). Sign-off's manual counts ports under this
+  limit, so no bonded port pin can meet it. The rows of release 1.1
+  (`gregale_eco1`) stay for its configuration, which is outside the build.
 * Mutant 18 survives: the BIST collar's port B data register has no
   reset, and its reset value never reaches an output (argued equivalent,
   not proved).
