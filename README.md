@@ -184,10 +184,14 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   capacitance where 0.88 was meant (`flow/extract.tcl`, "Hand-off
   views"). Sign-off extracts on its own; the fast Liberty models and SDF
   of the views carry the error.
-* Layer values: on release 1.0's routed database the fit gives Metal5
-  0.158 fF/um away from the macros, where `flow/setup.tcl` uses 0.191
-  (`runs/layer_rc-release-1.0.rst`); the other layers and the vias agree
-  within 5%. Not yet fitted on release 1.2's database.
+* Layer values: on release 1.2's routed database (run `layer_rc-r12-c`,
+  `runs/layer_rc-release-1.2.rst`) the fit gives Metal5 0.173 fF/um away
+  from the macros and 0.165 over them, where `flow/setup.tcl` uses 0.191
+  for both, and Metal3 5.1% below its value; the other layers and the
+  vias agree within 2%. On release 1.0's database Metal5 away from the
+  macros was 0.158 (`runs/layer_rc-release-1.0.rst`). The values leave
+  global-route estimates 2.2% above extraction over all signal nets;
+  they are unchanged, since a change needs a new layout.
 * Release 1.2 has had no release run in a clean clone: flow run `r12-c`
   ran in the working checkout from synthesis (build under `/var/cache`),
   and `make handoff` ran there target by target. `make ci` did run in a
