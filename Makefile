@@ -19,13 +19,13 @@ SIGNOFF_DIR = build/signoff/gregale
 export VIEWS_BUILD VIEWS_DIR HANDOFF_DIR SIGNOFF_DIR
 include flow/views.mk
 
-.PHONY: all ci test cases model-test model signoff early check-floorplan clean
+.PHONY: all ci test cases model-test model formal signoff early check-floorplan clean
 
 all: flow-place
 
 # CI
 # The checks that run on every landing, in the order of their cost.
-ci: model-test own-check-faults test flow-place early check-floorplan
+ci: model-test own-check-faults formal test flow-place early check-floorplan
 
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
@@ -40,6 +40,12 @@ cases:
 # Murphi models, outside CI
 model:
 	bash murphi/run.sh
+
+# SymbiYosys proof that sign-off's surviving mutant 18 (the BIST collar's
+# port B register without reset) cannot be told from the RTL at the
+# collar's pins (formal/README.rst)
+formal:
+	$(PYTHON) formal/collar_equiv.py mutant18
 
 # Constraints and taps on the placed design
 early: $(FLOW_BUILD)/3_place.odb

@@ -150,3 +150,12 @@ def test_output_fixed_delay_missing_views(tmp_path):
                          VIEWS_DIR=str(tmp_path))
     assert status != 0
     assert "FAIL output_fixed_delay: func, the views cannot be read" in output
+
+
+def test_collar_equiv_faulty():
+    # A copy of the BIST collar whose port B register loads only in a BIST
+    # cycle can be told from the RTL: the proof must fail with a trace.
+    status, output = run([sys.executable, "formal/collar_equiv.py", "faulty"])
+    assert status != 0
+    assert "FAIL collar-equiv faulty: sby FAIL" in output
+    assert "outputs differ at step" in output

@@ -177,9 +177,11 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   (`runs/signoff-18.txt`). Sign-off's manual counts ports under this
   limit, so no bonded port pin can meet it. The rows of release 1.1
   (`gregale_eco1`) stay for its configuration, which is outside the build.
-* Mutant 18 survives: the BIST collar's port B data register has no
-  reset, and its reset value never reaches an output (argued equivalent,
-  not proved).
+* Mutant 18 survives sign-off's `mutants` check: the BIST collar's port B
+  data register without its reset. `make formal` proves it equivalent to
+  the RTL at the collar's pins for any stream that starts with a reset
+  (SymbiYosys, k-induction; `formal/README.rst`), so no bench can catch
+  it; sign-off still counts it as a survivor.
 * The fast-corner SPEF of the hand-off views holds 0.786 times nominal
   capacitance where 0.88 was meant (`flow/extract.tcl`, "Hand-off
   views"). Sign-off extracts on its own; the fast Liberty models and SDF
@@ -229,6 +231,7 @@ under "Open items".
 | `model/` | reference model in Python, its tests, and the vector generator |
 | `tests/` | generated vectors (`tests/cases/`), benches of the project's own checks, and their faulty inputs |
 | `murphi/` | Murphi models of the fetch pipeline, the scrub at a fixed rate and the MBIST handshake |
+| `formal/` | SymbiYosys proof that the surviving mutant 18 equals the RTL at the BIST collar's pins |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages: floorplan, power grid, placement, scan, clock tree, routing, GDS |
 | `scripts/` | the project's own checks (floorplan, layout, GDS, scan shift, four-state reset, netlist MBIST and TAP, latency, IR), the layer RC fit, and the sign-off excerpts of `runs/` (`signoff_excerpt.py`, from a run's report.json) |
@@ -243,7 +246,8 @@ under "Open items".
 The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 kit in
+Icarus Verilog, KLayout with its Python module, SymbiYosys with Yices
+(`sby`, `yices-smt2`) for `make formal`, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `make model` also needs `rumur` (Debian package), and the
 model's tests need `pytest`. `.ci/run` installs the packages.
 
@@ -251,7 +255,7 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's tests, each own check on its faulty input (`own-check-faults`), sign-off of lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: the model's tests, each own check on its faulty input (`own-check-faults`), the mutant 18 proof (`formal`), sign-off of lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make flow-place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make back-gds` | scan, clock tree, routing, the three ECO passes and up to three touch-up rounds on extracted parasitics, the output bus's delay cells, fill and the merged GDS after placement: the final database |
 | `make signoff` | every level from a clean checkout, then the views, the whole sign-off (`signoff/gregale.toml`, 12 jobs) and the project's own checks on the final database; `make -n signoff` lists |
@@ -259,11 +263,15 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make handoff` | the hand-off reports into `build/handoff/`: IR, decap, spare cells, each interface's slack and window at the pads at every corner, the output bus's fixed delay, and the MBIST and TAP simulations of the final netlist without delays and with SDF at slow and fast |
 | `make layer-rc` | per-layer R and C fitted to a routed database's extraction, beside the values in `flow/setup.tcl` (needs the views) |
 | `make model` | the Murphi models (outside CI) |
+| `make formal` | the proof that mutant 18 cannot be told from the RTL at the BIST collar's pins (in CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `make ci` (through `.ci/run`) passed in a fresh clone of commit 0adc62c
-with an empty `HOME` (43 minutes, run `ci14`); the later commits change
-the committed views, docs and run records only.
+with an empty `HOME` (43 minutes, run `ci14`). The later commits change
+the GDS fill (`flow/gds.py`) and the hand-off report targets, which
+`make ci` does not run, the committed views, docs and run records, and
+add the mutant 18 proof (`make formal`) to `make ci`; the whole of
+`make ci` has not run in a clean clone since.
 
 `make -n signoff` lists the steps and runs none: the views, the sign-off
 run and the own checks are targets of their own, and only `$(MAKE)` lines
