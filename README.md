@@ -266,12 +266,12 @@ model's tests need `pytest`. `.ci/run` installs the packages.
 | `make formal` | the proof that mutant 18 cannot be told from the RTL at the BIST collar's pins (in CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`make ci` (through `.ci/run`) passed in a fresh clone of commit 0adc62c
-with an empty `HOME` (43 minutes, run `ci14`). The later commits change
-the GDS fill (`flow/gds.py`) and the hand-off report targets, which
-`make ci` does not run, the committed views, docs and run records, and
-add the mutant 18 proof (`make formal`) to `make ci`; the whole of
-`make ci` has not run in a clean clone since.
+`make ci` (through `.ci/run`) passed in a fresh clone of commit 8bfd00d
+with an empty `HOME` (57 minutes, run `ci15`, beside a sign-off run):
+model tests 39 of 39, own checks' faulty inputs 16 of 16, the mutant 18
+proof, sign-off of lock (N/A in a clone), design, bench, coverage and
+mutants (survivor 18 alone), the flow through placement, the early
+sign-off (3 passed) and the floorplan check.
 
 `make -n signoff` lists the steps and runs none: the views, the sign-off
 run and the own checks are targets of their own, and only `$(MAKE)` lines
