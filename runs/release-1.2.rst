@@ -150,3 +150,35 @@ Metal2. ``electrical`` passed 28 of 28 with ``jtag_tck``'s root split.
 
 Sign-off ``signoff-17`` (``make signoff SIGNOFF_FLAGS=--record`` on commit
 310006a, the same database with the new fill): SIGNOFF OPEN, 29 checks passed, routing's top layer (its 'tool:' row) the one open item; ``drc`` 3 of 3 with no marker (7,623 s), ``lvs`` 23 of 23; every figure but the DRC count equal to ``signoff-16``'s (``runs/signoff-17.txt``). ``make signoff`` then ran every own check on the database, all passing, and ``handoff-ir`` passed on its report (``runs/handoff-r12-c.txt``).
+
+Release run ``release-5``
+-------------------------
+
+``make -k signoff`` and then ``make -k handoff`` in a clean clone of
+commit a3299aa (release 1.2's design, flow and views, with later
+documents and records), with its ``build/`` a link to a folder under
+``/var/cache``, from 08:27 on 27 December, nothing else of the project in
+that build.
+
+* The flow ran from synthesis to the final GDS from 08:27 to 10:41. Its
+  final database, netlist, DEF and scan chains are byte for byte those of
+  flow run ``r12-c``; the merged and final GDS are the same record for
+  record once the libraries' and structures' dates are set aside; the
+  synthesised netlist differs only in the source paths of its ``src``
+  attributes.
+* ``make views`` wrote a LEF, three Liberty models and a pad table byte
+  for byte those committed in ``views/``.
+* Sign-off ``signoff-19`` (``runs/signoff-19.txt``), 10:43 to 13:07:
+  **SIGNOFF OPEN**, 29 checks passed, routing's top layer (its 'tool:'
+  row) the one open item; ``lock`` N/A in the clone, ``rebuilt`` 5 of 5,
+  ``record`` 19 of 19 against ``runs/signoff.csv``, ``drc`` 3 of 3 with
+  no marker (8,586 s), ``lvs`` 23 of 23. Every figure equals
+  ``signoff-17``'s, the RTL simulation's run time aside.
+* ``make signoff`` then ran every own check on the final database and
+  GDS, all passing (four-state reset on RTL and netlist, the netlist's
+  TAP and MBIST, latency, layout, GDS, IR, scan shift), and ended with
+  exit 0 at 13:10.
+* ``make -k handoff`` in the same clone, 13:10 to 13:49, exit 0: every
+  hand-off report passed and equals flow run ``r12-c``'s line for line
+  but for its run name, the views' folder and the simulations' run times
+  (``runs/handoff-release-5.txt``).

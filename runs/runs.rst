@@ -389,3 +389,23 @@ number of iterations. A dash means the stage did not produce that figure.
      - 0 (router)
      - -
      - ``signoff-18.txt``
+   * - release-5 (release 1.2)
+     - a3299aa
+     - ``make -k signoff`` in a clean clone, flow from synthesis to the final GDS, 08:27 to 10:41 on 27 December: final database, netlist, DEF and scan chains byte for byte r12-c's, GDS the same but for its dates; views byte for byte the committed ones; then ``make -k handoff``, every report passed
+     - +0.265 (sign-off)
+     - 0
+     - +0.063 at fast (sign-off)
+     - 0
+     - 0 (router)
+     - 680,380 (sign-off)
+     - ``release-1.2.rst``, ``handoff-release-5.txt``
+   * - signoff-19 (release 1.2)
+     - a3299aa
+     - sign-off of release-5 inside its ``make signoff``, 10:43 to 13:07: SIGNOFF OPEN, 29 checks passed, routing ``top_layer`` open on its 'tool:' row alone; ``lock`` N/A in the clone, ``rebuilt`` 5 of 5, ``record`` 19 of 19, ``drc`` 3 of 3 with no marker (8,586 s), ``lvs`` 23 of 23; every figure equal to signoff-17's; then every own check passed
+     - +0.265 (sign-off)
+     - 0
+     - +0.063 at fast (sign-off)
+     - -
+     - 0
+     - 680,380 (sign-off)
+     - ``release-1.2.rst``, ``signoff-19.txt``

@@ -25,7 +25,7 @@ Each release is named by its commit; the repository holds no tags.
 |---|---|---|---|
 | 1.0 | 637511f | the first release | SIGNOFF OPEN (routing's 'tool:' row alone), runs `signoff-11` and `signoff-13` |
 | 1.1 | 42edec2 | ECO 1 on release 1.0, in metal alone: `OVERFLOW_COUNT` stops at 0xFFFF, IDCODE 0x3A7CE0F1 | SIGNOFF OPEN (routing's 'tool:' row alone), run `signoff-14` |
-| 1.2 | 310006a | a new layout of the repaired RTL: the scrub keeps every live entry after a late event, a reset or an `ev_clk` stop; `MBIST_STATUS` never reads pass for a test that was cut or failed; release 1.1's `OVERFLOW_COUNT`; IDCODE 0x4A7CE0F1 | SIGNOFF OPEN (routing's 'tool:' row alone), run `signoff-17` |
+| 1.2 | 310006a | a new layout of the repaired RTL: the scrub keeps every live entry after a late event, a reset or an `ev_clk` stop; `MBIST_STATUS` never reads pass for a test that was cut or failed; release 1.1's `OVERFLOW_COUNT`; IDCODE 0x4A7CE0F1 | SIGNOFF OPEN (routing's 'tool:' row alone), runs `signoff-17` and `signoff-19` (clean-clone release run `release-5`) |
 
 Releases 1.0 and 1.1 share one set of base masks and a scrub and
 `MBIST_STATUS` defect (design review R1 and R2): the scrub could clear a
@@ -83,7 +83,10 @@ Bench figures are sign-off's `bench` check on each release's RTL.
   sign-off on this layout, `signoff-16`, failed on one Metal2 density
   window, which commit 310006a's fill mended; its first layout, `r12-b`,
   failed sign-off's fanout limit on `jtag_tck`'s root buffer, which commit
-  0adc62c's clock tree stage mended (`runs/release-1.2.rst`).
+  0adc62c's clock tree stage mended (`runs/release-1.2.rst`). The
+  release run `release-5` in a clean clone of commit a3299aa rebuilt the
+  same database byte for byte and the committed views, and its sign-off,
+  `signoff-19`, gave the same verdict and figures.
 * Releases 1.0 (commit 637511f) and 1.1 (commit 42edec2): SIGNOFF OPEN
   with routing's 'tool:' row alone in the release run `release-4`
   (sign-off `signoff-13` and `signoff-14`). Both carry the scrub and
@@ -158,6 +161,15 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   0.548 ns or more in `shift`, and the TAP, MBIST, planted-fault and
   `rst_n` simulations of the final netlist without delays and with the
   SDF at slow and fast, each reading IDCODE 0x4A7CE0F1. The IR report on `signoff-17`'s figures passed: VDD 0.762%, 0.953% at 1.25 times the power.
+* Release run `release-5` (`make -k signoff`, then `make -k handoff`, in
+  a clean clone of commit a3299aa, 08:27 to 13:49 on 27 December): the
+  flow rebuilt `r12-c`'s final database, netlist, DEF and scan chains
+  byte for byte and its GDS but for the dates; `make views` rebuilt the
+  committed views byte for byte; sign-off `signoff-19`
+  (`runs/signoff-19.txt`) gave **SIGNOFF OPEN**, 29 checks passed,
+  routing's 'tool:' row the one open item, `record` 19 of 19, every
+  figure equal to `signoff-17`'s; every own check and every hand-off
+  report passed (`runs/handoff-release-5.txt`).
 
 ## Open items
 
@@ -172,9 +184,10 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   bond pads (TopMetal2) as signals above Metal5. The row of
   `signoff/pending` starts with 'tool:'; the project's layout check, which
   finds no routed shape of any net above Metal5, stands in. Tried again in
-  every sign-off run with `signoff` 1.6d, unchanged, the last
+  every sign-off run with `signoff` 1.6d, unchanged, the last two
   `signoff-18`, the routing group alone on release 1.2's database
-  (`runs/signoff-18.txt`). Sign-off's manual counts ports under this
+  (`runs/signoff-18.txt`), and `signoff-19` in the release run
+  `release-5`. Sign-off's manual counts ports under this
   limit, so no bonded port pin can meet it. The rows of release 1.1
   (`gregale_eco1`) stay for its configuration, which is outside the build.
 * Mutant 18 survives sign-off's `mutants` check: the BIST collar's port B
@@ -194,10 +207,6 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   macros was 0.158 (`runs/layer_rc-release-1.0.rst`). The values leave
   global-route estimates 2.2% above extraction over all signal nets;
   they are unchanged, since a change needs a new layout.
-* Release 1.2 has had no release run in a clean clone: flow run `r12-c`
-  ran in the working checkout from synthesis (build under `/var/cache`),
-  and `make handoff` ran there target by target. `make ci` did run in a
-  clean clone of commit 0adc62c (run `ci14`).
 
 ## Hand-off views
 
