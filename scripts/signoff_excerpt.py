@@ -7,9 +7,13 @@ Prints one line a check (status, name, items passed, seconds), each failed
 or open item and each N/A reason cut at 200 characters, the figures on one
 line and the verdict. Used where two runs shared one console (make -j2
 signoff), so that their lines can't be told apart in the log. Fails on a
-report without a verdict or checks.
+report without a verdict or checks. The path of the locked limits outside
+the checkout, which sign-off names in the lock check's reason in a clone,
+is written as "lock folder beside the checkout", since the project names
+no folder outside itself.
 """
 import json
+import re
 import sys
 
 CUT = 200
@@ -17,6 +21,7 @@ CUT = 200
 
 def cut(text):
     text = " ".join(str(text).split())
+    text = re.sub(r"\.\./[^ ,]+/lock\b", "lock folder beside the checkout", text)
     return text if len(text) <= CUT else text[:CUT]
 
 
