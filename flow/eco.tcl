@@ -21,6 +21,10 @@
 # cells that repair adds, resizes or moves lose their nets' wires, and
 # global and detailed routing route those nets again incrementally.
 #
+# Antenna diodes at the macros: after repair, each macro input and each
+# gate that a macro output drives that has no diode near it on its net
+# gets one (macro_diodes in setup.tcl), since repair splits such nets.
+#
 # Antennas: each round puts diodes on the nets that still break the
 # antenna rule and lets the detailed router repair its own markers and the
 # nets that the diodes touched. Rounds stop when both are clean, or after
@@ -437,6 +441,15 @@ if { $last_pass } {
   puts "fanout split after repair: [split_fanout 8 eco_fanout_resplit_[string map {5_ {}} $eco_out]] buffers"
 }
 detailed_placement
+
+# Diodes where repair split a net into or out of a macro, or gave a macro
+# output a new gate to drive (macro_diodes in setup.tcl)
+set diodes [macro_diodes macro_diode_[string map {5_ {}} $eco_out]]
+puts "antenna diodes added at macro pins and the gates they drive: $diodes"
+if { $diodes > 0 } {
+  global_connect
+  detailed_placement
+}
 set after [instance_states]
 set touched_nets [dict create]
 set changed 0

@@ -141,6 +141,12 @@ global_route -congestion_iterations 20 -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
+
+# Diodes at the macros (macro_diodes in setup.tcl), once repair has set
+# the nets into and out of them, and before the last global route, which
+# the detailed router follows.
+puts "antenna diodes at macro pins and the gates they drive: [macro_diodes macro_diode]"
+global_connect
 detailed_placement
 global_route -congestion_iterations 20 -congestion_report_file $report_dir/5_route_congestion.rpt \
   -allow_congestion -verbose

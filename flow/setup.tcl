@@ -144,6 +144,99 @@ proc nearest_row_point { x y } {
   return $best
 }
 
+# Antenna diodes at the macros
+# check_antennas judges an SRAM pin by the gate and metal areas that the
+# macro's LEF gives, not by the metal and gates inside the macro, which
+# take up to 41% of the limit on their own. Measured on the GDS with
+# them, routes into an SRAM input broke the technology LEF's ratio of 200
+# on Metal4 where check_antennas passed them. So each input of a macro
+# gets an sg13g2_antennanp on the row nearest its pin, and each gate that
+# a macro output drives gets one beside it, before the routes that reach
+# them are drawn. The diode is joined by the lowest metal that the router
+# uses there, ahead of the layers that cross to the driver.
+#
+# A pin or gate counts as served when an antenna cell on its net lies
+# within `reach` um of it: the halo is 10 um, and legalisation on the
+# clock tree stage's database moved some of the 3,008 diodes up to 48 um
+# from their pins in the channels beside the macros. Diodes placed in this call do not serve other
+# pins of their net, so each pin gets its own; later calls, after repair
+# has split nets or added gates, add diodes only where a pin or gate has
+# none. The caller legalises and routes. Returns the number of diodes
+# added.
+proc macro_diodes { prefix { reach 60.0 } } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set reach_dbu [expr { $reach * [$block getDbUnitsPerMicron] }]
+
+  # Pins and gates to serve: net, point
+  set targets {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend targets [list $net $x $y]
+      } elseif { [$iterm isOutputSignal] } {
+        foreach sink [$net getITerms] {
+          set sink_master [[$sink getInst] getMaster]
+          if { [$sink isInputSignal] && ![$sink_master isBlock] && [$sink_master getType] ne "CORE_ANTENNACELL" } {
+            lassign [$sink getAvgXY] found x y
+            lappend targets [list $net $x $y]
+          }
+        }
+      }
+    }
+  }
+
+  # Antenna cells already on each net
+  set diodes [dict create]
+  foreach target $targets {
+    set net [lindex $target 0]
+    set name [$net getName]
+    if { [dict exists $diodes $name] } {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" } {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y]
+      }
+    }
+    dict set diodes $name $points
+  }
+
+  set added 0
+  foreach target $targets {
+    lassign $target net x y
+    set served 0
+    foreach point [dict get $diodes [$net getName]] {
+      if { hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach_dbu } {
+        set served 1
+        break
+      }
+    }
+    if { $served } {
+      continue
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set diode [odb::dbInst_create $block $master ${prefix}_$added]
+    $diode setLocation {*}[nearest_row_point $x $y]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
+    incr added
+  }
+  return $added
+}
+
 # Fanout split
 # Sign-off holds every driver to the kit's fanout of 8. Repair's fanout
 # bound passes over the nets into the macros' mask pins (B_BM): in run

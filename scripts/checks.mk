@@ -37,7 +37,7 @@ own_path = $(if $(filter /%,$(1)),$(1),$(OWN_ROOT)/$(1))
 OWN_FLOW_SHOWN = $(patsubst $(OWN_ROOT)/%,%,$(FLOW_BUILD))
 OWN_LAYOUT_WORK = $(call own_path,$(or $(OWN_WORK),build/checks))/layout
 
-OWN_CHECKS = own-four-state own-netlist-sim own-latency own-layout own-gds own-ir own-scan
+OWN_CHECKS = own-four-state own-netlist-sim own-latency own-layout own-gds own-antenna own-ir own-scan
 
 .PHONY: own-checks own-check-faults $(OWN_CHECKS)
 
@@ -63,6 +63,13 @@ own-layout:
 
 own-gds:
 	cd $(OWN_ROOT) && $(PYTHON_EXE) scripts/gds_check.py
+
+# Antenna ratios on the final GDS, with the metal and gates inside the
+# macros and pads, a diode or driver counting only from the metal that
+# joins it (the kit's deck with the edits that the script lists; half an
+# hour or more)
+own-antenna:
+	cd $(OWN_ROOT) && $(OWN_ENV)$(OWN_PYTHON) scripts/antenna_strict.py $(FLOW_BUILD)/6_final.gds
 
 own-ir:
 	cd $(OWN_ROOT) && $(OWN_PYTHON) scripts/ir_report.py$(if $(OWN_SIGNOFF_DIR), $(OWN_SIGNOFF_DIR)/report.json)

@@ -159,3 +159,46 @@ def test_collar_equiv_faulty():
     assert status != 0
     assert "FAIL collar-equiv faulty: sby FAIL" in output
     assert "outputs differ at step" in output
+
+
+# Strict antenna check: one gate under a 100 um square of Metal1, alone
+# (a fault) and with a 1 um2 diode contacted to the same plate (clean).
+def antenna_gds(path, diode):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("antenna_case")
+
+    def box(layer, x0, y0, x1, y1):
+        top.shapes(layout.layer(layer, 0)).insert(db.DBox(x0, y0, x1, y1))
+
+    box(1, 0.0, 0.0, 2.0, 1.0)            # Activ
+    box(5, 0.94, -0.5, 1.07, 1.6)         # GatPoly across it: a 0.13 um2 gate
+    box(5, 0.7, 1.5, 1.3, 2.1)            # poly landing
+    box(6, 0.92, 1.72, 1.08, 1.88)        # Cont on the landing
+    box(8, 0.0, 1.5, 100.0, 101.5)        # Metal1 plate over the contact
+    if diode:
+        box(1, 50.0, 50.0, 51.0, 51.0)    # Activ of the diode, under the plate
+        box(6, 50.42, 50.42, 50.58, 50.58)
+    layout.write(str(path))
+
+
+def test_antenna_strict_faults(tmp_path):
+    antenna_gds(tmp_path / "bad.gds", diode=False)
+    status, output = run([sys.executable, "scripts/antenna_strict.py", str(tmp_path / "bad.gds"), "antenna_case"],
+                         CHECKS_DIR=str(tmp_path / "bad"), ANTENNA_THREADS="1")
+    assert status != 0
+    assert "FAIL antenna-strict:" in output
+    assert "Ant.b_Metal1" in output
+    antenna_gds(tmp_path / "good.gds", diode=True)
+    status, output = run([sys.executable, "scripts/antenna_strict.py", str(tmp_path / "good.gds"), "antenna_case"],
+                         CHECKS_DIR=str(tmp_path / "good"), ANTENNA_THREADS="1")
+    assert status == 0, output
+    assert "PASS antenna-strict: 0 markers" in output
+
+
+def test_antenna_strict_missing_gds(tmp_path):
+    status, output = run([sys.executable, "scripts/antenna_strict.py", str(tmp_path / "none.gds")],
+                         CHECKS_DIR=str(tmp_path / "work"))
+    assert status != 0
+    assert "FAIL antenna-strict: no GDS at" in output
