@@ -409,3 +409,23 @@ number of iterations. A dash means the stage did not produce that figure.
      - 0
      - 680,380 (sign-off)
      - ``release-1.2.rst``, ``signoff-19.txt``
+   * - r13-a (release 1.3)
+     - f59c9e5
+     - ``make back-gds`` from synthesis to the final GDS (8 threads to placement, 10 after), 00:12 to 02:47 on 28 December, with antenna diodes at the macros: 3,008 at the routing stage, 17, 10 and 8 more in ECO passes 1 to 3; no global-route overflow; 0 router violations after the output bus stage (ECO pass 3 left one Metal5 short, which that stage's routing cleared); touch-up rounds 4 to 6 found everything met; three output bus delay cells. The first try of ECO pass 3 stopped with ``invalid command name`` when ``flow/eco.tcl`` was rewritten (comments only) while the stage read it; the pass ran again from ECO pass 2's database
+     - +0.255 (flow, extracted)
+     - 0
+     - +0.064 at fast (flow)
+     - 0
+     - 0 (router)
+     - 681,064
+     - ``release-1.3.rst``
+   * - antenna-r13-a-route (release 1.3)
+     - f59c9e5
+     - own strict antenna check (``scripts/antenna_strict.py``, 4 threads) on a GDS merged from r13-a's routing-stage DEF (no seal ring or fill), 01:07 to 01:23 on 28 December: FAIL, 92 markers on the gates of 7 standard-cell nets and none at a macro; 6 of the nets are those that ``check_antennas`` still flagged at that stage (ratios 206 to 509), which the ECO passes repaired, and one (``net5152``) read 200.2 where ``check_antennas`` passed it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.3.rst``
