@@ -115,7 +115,7 @@ bench and its vectors are described in ``tb/`` and ``tests/cases/``.
        sign-off run ``signoff-11`` met the output hold at fast by
        0.548 ns (``shift``) and 0.636 ns (``func``).
        ``make handoff`` runs the script (``handoff-bus``), which fails on
-       a bit under 0.5 ns; release 1.2 (``r12-c``, ``make handoff``): 0.582 ns or more in ``func``, 0.548 ns or more in ``shift``
+       a bit under 0.5 ns; release 1.2 (``r12-c``, ``make handoff``): 0.582 ns or more in ``func``, 0.548 ns or more in ``shift``; release 1.3 (``r13-a``, the hand-off report targets): 0.583 ns or more in ``func``, 0.537 ns or more in ``shift``
    * - 10
      - Macro input hold of 0.85 to 1.0 ns at the slow corner is not
        budgeted.

@@ -7,8 +7,9 @@ floorplan, pads and power grid, with antenna diodes at the SRAMs.
 Antenna ratios on the GDS
 -------------------------
 
-Measured on the GDS, with the metal and gates inside the SRAMs, two
-routes of release 1.2 into SRAM inputs break the technology LEF's
+Measured on the GDS of a build of commit 60182e6 (release 1.2's
+layout), with the metal and gates inside the SRAMs, two routes into SRAM
+inputs break the technology LEF's
 antenna limit of 200 (metal area summed up the layers over gate area,
 a driver or diode counting only from the metal that joins it):
 
@@ -17,10 +18,13 @@ a driver or diode counting only from the metal that joins it):
 
 Sign-off's ``antenna`` check and the flow's repair run
 ``check_antennas``, which judges a macro pin by the gate and metal areas
-of the macro's LEF alone, and passed both. The kit's antenna deck passes
-most such nets too, since it takes a net as protected when a diode or
-driver is anywhere on it, even where only a higher metal joins it. The
-SRAM's own wire into an input takes up to 41% of the limit.
+of the macro's LEF alone, and passed both. The kit's antenna deck, as its source reads, takes a
+gate as protected when diffusion of over 0.16 um2 is anywhere on its net
+once every layer is joined, so it passes such a net whenever a driver or
+diode is on it, even where only a higher metal joins them. The
+SRAM's LEF gives its own wire into an input a cumulative ratio of up to
+82.4 (``ANTENNAMAXAREACAR`` of ``A_ADDR[7]`` and ``B_ADDR[7]``), 41% of
+the limit.
 
 The flow now puts an ``sg13g2_antennanp`` on the row nearest each SRAM
 input and beside each gate that an SRAM output drives
@@ -88,6 +92,38 @@ Strict antenna check
   two gates of one input, ``fanout5151/A`` (``sg13g2_buf_1``) on
   ``net5152``: 200.24 from Metal2 up (0.72 on Metal1, 199.52 on
   Metal2) against 200; the deck's Metal3 ratio there is 0, so the gate
-  reaches the driver at Metal3. No gate inside a macro and no gate that a macro drives has a
-  marker. Sign-off's ``antenna`` check (``check_antennas``) passes the
-  net; the miss is listed under "Open items" in the README.
+  reaches the driver at Metal3. No gate inside a macro and no gate that
+  a macro drives has a marker. Sign-off's ``antenna`` check passes the
+  net: ``check_antennas -net net5152 -verbose`` on the final database
+  reads a cumulative 199.52 for ``fanout5151/A`` on Metal2, against 200,
+  and leaves out the cell's own Metal1, which the deck counts (0.72).
+  The flow's antenna rounds repair only what ``check_antennas`` flags,
+  so a pin within that share of the limit is left. The miss is listed
+  under "Open items" in the README; no ECO for it has been run.
+
+Sign-off and hand-off
+---------------------
+
+* Sign-off ``signoff-20`` (``signoff run signoff/gregale.toml -D
+  build=build/flow -j 12 --record`` on commit d7b54e7, whose views
+  ``make views`` wrote from ``r13-a``; 02:49 to 04:56 on 28 December,
+  ``runs/signoff-20.txt``): **SIGNOFF OPEN**, 29 checks passed, routing's
+  top layer (its 'tool:' row, the same 75 bond-pad pins on TopMetal2) the
+  one open item. ``antenna`` passed; ``drc`` 3 of 3 with no marker
+  (6,845 s); ``lvs`` 23 of 23; ``rebuilt`` 5 of 5; ``record`` N/A, since
+  the run wrote ``runs/signoff.csv``. Setup +0.255 ns at slow in ``func``
+  and ``mbist`` (+3.877 ns in ``shift``), hold +0.064 ns at fast,
+  ``slack`` 60 of 60; ``electrical`` 28 of 28; ``clocks`` 24 of 24 (clock
+  slew 126.2 ps); ``mutants`` 2 of 2 (96.7%, survivor 18); power
+  121.4 mW; IR drop VDD 0.826%, VSS 0.679%; cell area 698,504 um2 in
+  sign-off's count (680,380 on release 1.2).
+* Own checks, run beside the sign-off with ``make -k -f
+  scripts/checks.mk`` (``own-ir`` after it, on its report): four-state
+  reset on RTL and netlist, netlist TAP and MBIST, latency, layout (decap
+  53.94%, spare reach 168.3 um), GDS, IR (0.826%) and scan shift passed;
+  ``own-antenna`` failed as above. ``make signoff`` was not run as one
+  command on this layout.
+* Hand-off reports (``make -k`` of the four report targets beside the
+  sign-off, ``handoff-ir`` after it; ``runs/handoff-r13-a.txt``): every
+  report passed; the output bus's fixed delay is 0.583 ns or more in
+  ``func`` and 0.537 ns or more in ``shift``.

@@ -429,3 +429,13 @@ number of iterations. A dash means the stage did not produce that figure.
      - -
      - -
      - ``release-1.3.rst``
+   * - signoff-20 (release 1.3)
+     - d7b54e7
+     - ``signoff run signoff/gregale.toml -D build=build/flow -j 12 --record`` on r13-a's database and views, 02:49 to 04:56 on 28 December: SIGNOFF OPEN, 29 checks passed, routing ``top_layer`` open on its 'tool:' row alone; ``antenna`` passed, ``drc`` 3 of 3 with no marker (6,845 s), ``lvs`` 23 of 23, ``rebuilt`` 5 of 5, ``record`` N/A (the run wrote ``runs/signoff.csv``); beside it the own checks, all passing but ``own-antenna`` (``net5152``, 200.24 against 200), and the hand-off reports, all passing
+     - +0.255 (sign-off)
+     - 0
+     - +0.064 at fast (sign-off)
+     - -
+     - 0
+     - 698,504 (sign-off)
+     - ``release-1.3.rst``, ``signoff-20.txt``, ``antenna-r13-a.txt``, ``handoff-r13-a.txt``
