@@ -255,6 +255,9 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   Metal1 that the deck counts. Not repaired: a repair is an ECO on the
   routed database (a diode beside `fanout5151`) with a new sign-off, and
   none has been run.
+* Release 1.3 has had no clean-clone release run: its flow run, views,
+  sign-off, own checks and hand-off reports ran in the working checkout,
+  as separate steps, and `make signoff` has not run on it as one command.
 * Electrical, on the 35 output pads' pad pins (`out_data[31:0]`,
   `out_valid`, `out_clk`, `jtag_tdo`): the specified 10 pF board load
   lies beyond the Liberty limits of the kit's `sg13g2_IOPadOut16mA`
