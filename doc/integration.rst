@@ -195,7 +195,7 @@ Exit1-IR or Exit1-DR.
      - ``BYPASS``
      - 1 bit, captures 0
 
-The IDCODE's version field (bits 31:28) gives the release:
+The IDCODE's version field (bits 31:28) gives the release of the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ The IDCODE's version field (bits 31:28) gives the release:
    * - 1.1
      - 0x3A7CE0F1
      - 0x3
-   * - 1.2
+   * - 1.2 and 1.3
      - 0x4A7CE0F1
      - 0x4
 
@@ -220,7 +220,8 @@ starting with a 1. Release 1.1 changes ``OVERFLOW_COUNT``, which stops at
 0xFFFF rather than wrapping, and the IDCODE. Release 1.2 also changes the
 scrub, which in earlier releases could clear a live entry after a late
 event or a reset, and ``MBIST_STATUS``, which in earlier releases could
-read pass when ``rst_n`` fell just before its capture.
+read pass when ``rst_n`` fell just before its capture. Release 1.3 is a
+new layout of release 1.2's RTL and behaves as it does at the pins.
 
 MBIST
 -----
@@ -425,14 +426,19 @@ report says what else Icarus could not annotate.
 Run figures
 -----------
 
-Every figure below comes from release 1.2 (commit 310006a): flow run
-``r12-c`` (``make back-gds`` on commit 0adc62c), its sign-off runs
-``signoff-16`` and ``signoff-17`` (``make signoff SIGNOFF_FLAGS=--record``;
-the second after the Metal2 fill of commit 310006a, on the same database)
-and the hand-off reports on its database (``runs/signoff-16.txt``,
-``runs/signoff-17.txt``, ``runs/handoff-r12-c.txt``). Release 1.2 keeps the floorplan, pads, pad
-table, LEF and power grid of releases 1.0 and 1.1, whose figures are in
-``runs/signoff-13.txt`` and ``runs/signoff-14.txt``.
+Every figure below comes from release 1.3 (commit d7b54e7), whose views
+are in the tree: flow run ``r13-a`` (``make back-gds`` on commit
+f59c9e5), its sign-off run ``signoff-20`` (``signoff run
+signoff/gregale.toml -D build=build/flow -j 12 --record`` on commit
+d7b54e7), the hand-off reports on its database (``make`` of the targets
+``handoff-layout``, ``handoff-pads``, ``handoff-bus``, ``handoff-sim``
+and, on ``signoff-20``'s report, ``handoff-ir``) and the project's strict
+antenna check on its GDS (``runs/signoff-20.txt``,
+``runs/handoff-r13-a.txt``, ``runs/antenna-r13-a.txt``). Release 1.3
+keeps the RTL of release 1.2, whose figures are in ``runs/signoff-17.txt``
+and ``runs/handoff-r12-c.txt``, and the floorplan, pads, pad table, LEF
+and power grid of releases 1.0 to 1.2 (``runs/signoff-13.txt`` and
+``runs/signoff-14.txt`` for releases 1.0 and 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -441,53 +447,59 @@ table, LEF and power grid of releases 1.0 and 1.1, whose figures are in
      - Value
      - Source
    * - sign-off verdict
-     - SIGNOFF OPEN, 29 checks passed; routing ``top_layer`` open on its 'tool:' row alone; the release verdict, not signed off (``signoff-16`` before it failed on one Metal2 density window, which the fill of commit 310006a mends)
-     - ``signoff-17``
+     - SIGNOFF OPEN, 29 checks passed; routing ``top_layer`` open on its 'tool:' row alone; the release verdict, not signed off
+     - ``signoff-20``
+   * - antenna ratios on the GDS
+     - sign-off's ``antenna`` check passes; the project's strict check
+       (``own-antenna``) fails on one gate input, ``fanout5151/A`` on
+       ``net5152``, at 200.24 against 200 from Metal2 up, and finds no
+       marker at any SRAM pin or any gate that an SRAM drives
+     - ``signoff-20``, antenna; ``own-antenna``
    * - power at the workload (``test=workload``, 100 Mevents/s, ``func``,
        slow corner)
-     - 121.3 mW
-     - ``signoff-17``, power
+     - 121.4 mW
+     - ``signoff-20``, power
    * - static IR drop at the workload, slow corner
-     - VDD 0.762% (8.23 mV), VSS 0.688% (7.43 mV), against 1.6% (2% at 1.25 times the power)
-     - ``signoff-17``, ir
+     - VDD 0.826% (8.92 mV), VSS 0.679% (7.33 mV), against 1.6% (2% at 1.25 times the power)
+     - ``signoff-20``, ir
    * - clock slew
-     - 127.6 ps worst at typical (at most 150 ps)
-     - ``signoff-17``, clocks
+     - 126.2 ps worst at typical (at most 150 ps)
+     - ``signoff-20``, clocks
    * - output bus into 10 pF against ``out_clk`` at its pad
-     - setup +1.194 ns at slow; hold +0.601 ns at fast. From the views
-       the bus changes from 0.60 ns and is valid by 4.51 ns after each
+     - setup +1.130 ns at slow; hold +0.580 ns at fast. From the views
+       the bus changes from 0.58 ns and is valid by 4.57 ns after each
        edge over the three corners
      - ``pad_timing_report.txt``
    * - output bus fixed delay, register to pad at fast without derating
-     - 0.582 ns or more on the 33 ports in ``func``, 0.548 ns or more on
+     - 0.583 ns or more on the 33 ports in ``func``, 0.537 ns or more on
        the 8 scan outputs in ``shift`` (at least 0.5 ns)
      - ``output_fixed_delay_report.txt``
    * - event bus inputs against ``ev_clk`` at its pad
-     - setup +3.158 ns at slow, hold +0.474 ns at slow (the worst
-       corners): the chip needs them stable from 7.66 ns after an edge to
-       0.53 ns after the next (the constraints ask 4.5 ns and 1.0 ns)
+     - setup +3.309 ns at slow, hold +0.482 ns at slow (the worst
+       corners): the chip needs them stable from 7.81 ns after an edge to
+       0.52 ns after the next (the constraints ask 4.5 ns and 1.0 ns)
      - ``pad_timing_report.txt``
    * - ``jtag_tdo`` against ``jtag_tck`` at its pad
-     - setup +16.629 ns at slow: valid by 6.17 ns after the rising edge;
+     - setup +16.623 ns at slow: valid by 6.18 ns after the rising edge;
        changes no earlier than 1.90 ns after it (fast)
      - ``pad_timing_report.txt``
    * - decap cells
-     - 53,529 cells, 660,935 um2, 49.28% of the standard-cell area
-     - ``r12-c``, ``scripts/layout_checks.tcl``
+     - 66,233 cells, 817,970 um2, 53.94% of the standard-cell area
+     - ``r13-a``, ``scripts/layout_checks.tcl``
    * - spare-cell reach
      - 74 groups, every cell within 168.3 um of one (limit 200 um)
-     - ``r12-c``, ``scripts/layout_checks.tcl``
+     - ``r13-a``, ``scripts/layout_checks.tcl``
    * - TAP and MBIST on the final netlist (IDCODE 0x4A7CE0F1, BYPASS,
        MBIST, a fault planted in SRAM 5, ``rst_n`` during a run), MBIST
        run time
      - all pass without delays and with the SDF at slow and fast; MBIST
        done 94.5 us after the request; the planted fault reported against
        SRAM 5
-     - ``make handoff``, ``netlist_sim_report.txt``
+     - ``make handoff-sim``, ``netlist_sim_report.txt``
    * - scan chains
      - 8 chains of 574 to 575 flops, 4,598 in all; 575 shift cycles a load
-     - ``r12-c``, ``scan_chains.txt`` and the own scan check
+     - ``r13-a``, ``scan_chains.txt`` and the own scan check
    * - committed views (``views/``): LEF, Liberty models, pad table
-     - written by ``make views`` from ``r12-c``'s final database; sign-off's
+     - written by ``make views`` from ``r13-a``'s final database; sign-off's
        ``rebuilt`` passes 5 of 5 on them
-     - ``signoff-16``, ``make views``
+     - ``signoff-20``, ``make views``

@@ -461,7 +461,7 @@ input has been quiet for 8 core cycles.
 ``OVERFLOW_COUNT`` stops at 0xFFFF, as the histogram bins do, and only a
 reset clears it, so firmware that reads it seldom can tell a long loss
 from none. Release 1.0 wraps to 0 after 0xFFFF; the IDCODE's version field
-tells the releases apart (integration notes, JTAG access).
+tells release 1.0 from later ones (integration notes, JTAG access).
 
 Where requests meet
 -------------------

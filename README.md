@@ -254,7 +254,8 @@ SIGNOFF_FLAGS=--record` on that commit ran sign-off `signoff-16`:
   199.52 for that pin on Metal2 and leaves out the 0.72 of the cell's own
   Metal1 that the deck counts. Not repaired: a repair is an ECO on the
   routed database (a diode beside `fanout5151`) with a new sign-off, and
-  none has been run.
+  none has been run. The miss stands in `signoff/pending` under
+  `own-antenna`.
 * Release 1.3 has had no clean-clone release run: its flow run, views,
   sign-off, own checks and hand-off reports ran in the working checkout,
   as separate steps, and `make signoff` has not run on it as one command.
